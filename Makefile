@@ -11,7 +11,8 @@ NUM_THREADS ?= 8
 RTL_FILES   ?= rtl/spi4rx_pkg.sv $(filter-out rtl/spi4rx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 export DEPTH NUM_THREADS RTL_FILES
 
-BUILD    := build/spi4rx
+BUILD    ?= build/spi4rx
+export BUILD
 LOGS     := $(BUILD)/logs
 OPENROAD := openroad -exit -no_init
 SRAM     := sky130_sram_2kbyte_1rw1r_32x512_8

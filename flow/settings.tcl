@@ -3,7 +3,7 @@
 # ============================================================================
 
 set design         spi4rx
-set build          build/spi4rx
+set build          [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/spi4rx"}]
 set threads        [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 8}]
 
 # ----------------------------------------------------------------------------

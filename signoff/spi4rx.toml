@@ -5,14 +5,16 @@
 include = "signoff/spi4rx.limits.toml"
 design  = "design.json"
 
-# A checkpoint before the final one can be judged by -D layout=4_place
+# A checkpoint before the final one can be judged by -D layout=4_place,
+# and another build folder by -D build=...
 [vars]
+build  = "build/spi4rx"
 layout = "6_final"
 
 [files]
-synth = "build/spi4rx/1_synth.v"
-odb   = "build/spi4rx/$layout.odb"
-gds   = "build/spi4rx/6_final.gds"
+synth = "$build/1_synth.v"
+odb   = "$build/$layout.odb"
+gds   = "$build/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -35,7 +37,7 @@ sdc  = ["constraints/shift.sdc"]
 # nets into the macro unrepaired.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef  = "build/spi4rx/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef  = "$build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[timing.macro_pin]]
 name   = ["*.macro/addr0*", "*.macro/addr1*", "*.macro/wmask0*"]
