@@ -115,16 +115,23 @@ check-floorplan-fails: $(PLACED)
 	grep -q "^FAIL  orientation" $(BUILD)/bad/check_floorplan.log
 	@echo "check-floorplan-fails: the check failed on the bad settings, as it must"
 
-# Clock figures of the built tree, one corner a session
-CHECKED ?= $(BUILD)/5_cts.odb
-CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+# Clock figures of the built tree, one corner a session. The final database
+# is timed on the parasitics that the sign-off run extracted, and a corner
+# without them fails. Other databases get parasitics estimated from placement.
+CHECKED     ?= $(BUILD)/5_cts.odb
+CORNERS     := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+MODES       := func shift
+FINAL_DB    := $(BUILD)/6_final.odb
+SIGNOFF_OUT ?= build/signoff/spi4rx
+PARASITICS  ?= $(if $(filter $(FINAL_DB),$(CHECKED)),$(SIGNOFF_OUT)/parasitics)
+EXTRACTED    = $(if $(PARASITICS),SPEF=$(PARASITICS)/$$corner.spef)
 
 check-clocks: $(CHECKED)
 	@mkdir -p $(LOGS)
 	@failed=0; for corner in $(CORNERS); do \
-	    DESIGN_DB=$(CHECKED) CORNER=$$corner $(OPENROAD) flow/check_clocks.tcl > $(LOGS)/check_clocks_$$corner.log 2>&1 \
-	        || failed=$$((failed + 1)); \
-	    grep -E "^(pass|FAIL) |^check_clocks|^Error" $(LOGS)/check_clocks_$$corner.log; \
+	    $(EXTRACTED) DESIGN_DB=$(CHECKED) CORNER=$$corner $(OPENROAD) flow/check_clocks.tcl \
+	        > $(LOGS)/check_clocks_$$corner.log 2>&1 || failed=$$((failed + 1)); \
+	    grep -E "^(note|pass|FAIL) |^check_clocks|^Error" $(LOGS)/check_clocks_$$corner.log; \
 	done; test $$failed -eq 0
 
 # A gated share limit above the design's must fail the check
@@ -135,11 +142,51 @@ check-clocks-fails: $(CHECKED)
 	grep -q "^FAIL  gated_share" $(BUILD)/bad/check_clocks.log
 	@echo "check-clocks-fails: the check failed on a 99% gated share, as it must"
 
+.PHONY: check-clock-slew check-clock-slew-fails check-utilization check-utilization-fails
+
+# Slew at every pin of the clock networks, each corner and mode
+check-clock-slew: $(CHECKED)
+	@mkdir -p $(LOGS)
+	@failed=0; for corner in $(CORNERS); do for mode in $(MODES); do \
+	    $(EXTRACTED) DESIGN_DB=$(CHECKED) CORNER=$$corner MODE=$$mode $(OPENROAD) flow/check_clock_slew.tcl \
+	        > $(LOGS)/check_clock_slew_$${corner}_$$mode.log 2>&1 || failed=$$((failed + 1)); \
+	    grep -E "^(note|pass|FAIL) |^check_clock_slew|^Error" $(LOGS)/check_clock_slew_$${corner}_$$mode.log; \
+	done; done; test $$failed -eq 0
+
+# A copy of the constraints with a 0.3 ns slew limit must fail the check on
+# a pin that the 0.75 ns limit passes
+check-clock-slew-fails: $(CHECKED)
+	@mkdir -p $(BUILD)/bad
+	sed 's/^set_max_transition 0.75 /set_max_transition 0.30 /' constraints/spi4rx.sdc > $(BUILD)/bad/spi4rx.sdc
+	sed 's|^source constraints/spi4rx.sdc|source $(BUILD)/bad/spi4rx.sdc|' constraints/func.sdc > $(BUILD)/bad/func.sdc
+	grep -q "^set_max_transition 0.30 " $(BUILD)/bad/spi4rx.sdc
+	grep -q "^source $(BUILD)/bad/spi4rx.sdc" $(BUILD)/bad/func.sdc
+	! DESIGN_DB=$(CHECKED) SDC=$(BUILD)/bad/func.sdc $(OPENROAD) flow/check_clock_slew.tcl \
+	    > $(BUILD)/bad/check_clock_slew.log 2>&1
+	grep -m 3 -E "^FAIL  slew .*: 0\.([3-6][0-9][0-9]|7[0-4][0-9]) ns at .*, limit 0.300 ns$$" $(BUILD)/bad/check_clock_slew.log
+	@echo "check-clock-slew-fails: the check failed on a 0.3 ns slew limit, as it must"
+
+# Utilization of the placed core, and the die
+check-utilization: $(CHECKED)
+	@mkdir -p $(LOGS)
+	@DESIGN_DB=$(CHECKED) $(OPENROAD) flow/check_utilization.tcl > $(LOGS)/check_utilization.log 2>&1; status=$$?; \
+	    grep -E "^(note|pass|FAIL) |^check_utilization|^Error" $(LOGS)/check_utilization.log; exit $$status
+
+# A band that the placed core misses must fail the check
+check-utilization-fails: $(CHECKED)
+	@mkdir -p $(BUILD)/bad
+	! DESIGN_DB=$(CHECKED) UTILIZATION_BAND="30 40" $(OPENROAD) flow/check_utilization.tcl \
+	    > $(BUILD)/bad/check_utilization.log 2>&1
+	grep "^FAIL  utilization .*, band 30.0 to 40.0%" $(BUILD)/bad/check_utilization.log
+	@echo "check-utilization-fails: the check failed on a band of 30 to 40%, as it must"
+
 .PHONY: four-state four-state-fails scan-shift scan-shift-fails
+
+CHECKS_OUT ?= build/checks
 
 # Unknown control outputs after reset, RTL in Icarus
 four-state:
-	bash flow/four_state.sh
+	OUT=$(CHECKS_OUT)/four_state bash flow/four_state.sh
 
 # A skid buffer count without its reset must fail the check
 four-state-fails:
@@ -155,9 +202,10 @@ four-state-fails:
 # Scan shift through every chain of the netlist. The database is no
 # prerequisite, so that a newer RTL never starts the flow from here.
 SCAN_DB ?= $(BUILD)/5_cts.odb
+CHAINS  ?= $(BUILD)/reports/scan_chains.txt
 
 scan-shift:
-	DESIGN_DB=$(SCAN_DB) bash flow/scan_shift.sh
+	DESIGN_DB=$(SCAN_DB) CHAINS=$(CHAINS) OUT=$(CHECKS_OUT)/scan_shift bash flow/scan_shift.sh
 
 # Chain 5 one flop longer than stitched must fail, and only that chain. The
 # resets are tied so that the other seven shift.
@@ -170,11 +218,45 @@ scan-shift-fails:
 	grep -q "^scan_shift: FAIL 1 of 8 chains" build/checks/scan_shift_bad.log
 	@echo "scan-shift-fails: the check failed on chain 5 one flop too long, as it must"
 
+.PHONY: checks signoff
+
+# Own checks, one line each, with their logs under $(LOGS)/checks
+OWN_CHECKS := check-clocks check-clock-slew check-utilization scan-shift four-state
+
+checks:
+	@mkdir -p $(LOGS)/checks
+	@failed=0; for check in $(OWN_CHECKS); do \
+	    log=$(LOGS)/checks/$$check.log; \
+	    if $(MAKE) $$check > $$log 2>&1; then result=pass; else result=FAIL; failed=$$((failed + 1)); fi; \
+	    printf "%-5s %-18s %s\n" $$result $$check $$log; \
+	done; \
+	echo "checks: $$failed of $(words $(OWN_CHECKS)) own checks failed"; \
+	test $$failed -eq 0
+
+# Sign-off of the final layout. The sign-off command's whole run comes first
+# and leaves the extracted parasitics that the own checks then read. Its
+# verdict is printed as it stands, and only SIGNOFF PASS or SIGNOFF OPEN with
+# exit 0 lets the target pass, so a partial run through SIGNOFF_FLAGS never
+# does.
+SIGNOFF_FLAGS ?=
+
+signoff: finish gds
+	@mkdir -p $(LOGS)
+	@signoff run signoff/spi4rx.toml -D build=$(BUILD) -j $(NUM_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+	    2>&1 | tee $(LOGS)/signoff.log; status=$$?; \
+	verdict=$$(grep "^SIGNOFF " $(LOGS)/signoff.log | tail -1); \
+	$(MAKE) checks CHECKED=$(FINAL_DB) SCAN_DB=$(FINAL_DB); checks=$$?; \
+	echo "$${verdict:-signoff: no verdict, exit $$status}"; \
+	if [[ $$status -ne 0 || ! $$verdict =~ ^SIGNOFF\ (PASS|OPEN)\  ]]; then \
+	    echo "signoff: the sign-off run is not a pass (exit $$status)"; exit 1; \
+	fi; \
+	test $$checks -eq 0
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS := "signoff run signoff/spi4rx.toml --only lock,design,bench,mutants" \
+CI_STEPS := "signoff run signoff/spi4rx.toml --only lock,design,bench,coverage,mutants" \
             "$(MAKE) global" \
             "$(MAKE) early PLACED=$(BUILD)/4_1_global.odb" \
             "$(MAKE) check-floorplan PLACED=$(BUILD)/4_1_global.odb" \

@@ -168,10 +168,12 @@ regional gate, and scan_en is free.
 3.2 core_clk trunk and regional gates
 -------------------------------------
 
-The core_clk port is at the north edge on the centre line. A trunk of clock
-buffers, placed by script, runs down the centre channel to the die centre and
-branches to five regional gates (sky130_fd_sc_hd__sdlclkp_4) and to the
-ungated groups. Each gate is placed at the centre of its region. The gates are
+The core_clk port is at the north edge on the centre line. A repeater
+(sky130_fd_sc_hd__clkbuf_16) below the port drives the centre channel down to
+the die centre, where six branch buffers of the same kind drive the wires out
+to the five regional gates (sky130_fd_sc_hd__sdlclkp_4) and to the tree of the
+ungated groups. Each gate is placed at the centre of its region, taken as the
+middle of the range that holds 90% of its sinks in each axis. The gates are
 given in the following table.
 
 =========== ======================================== ===========================================================
@@ -181,9 +183,9 @@ cg_pack     packer and FIFO read stage, west strip   a crossing FIFO entry, a re
 cg_fifo     port FIFO pointers and metadata, macro   a write or read pending, a macro request in flight, a level
             channels                                 change
 cg_egress   scheduler, hold, skid, outputs, east     a port eligible, a stage busy, or an open packet's port not
-            strip north half                         empty
+            strip                                    empty
 cg_lookup   key, CRC, lookup stages, loads, east     a key, a stage busy, a macro request in flight, the sweep
-            strip south half
+            column around the lookup macros
 cg_stats    registers and counters, north channel    a register access or a counter event pending
 =========== ======================================== ===========================================================
 
@@ -197,24 +199,41 @@ change-causing conditions holds at an edge where its gate is closed.
 The targets at ss_100C_1v60 are gate clock pins 1.0 to 1.6 ns after the
 core_clk port, at least 85% of core_clk flops behind a gate, and insertion of
 at most 3.5 ns with skew of at most 0.6 ns over every core_clk flop and SRAM
-clock pin together. The tree below each gate is built by the tool on that
-gate's net. spi_rx_clk enters at the north edge above the west strip, mgmt_clk
-beside the register port and line_clk beside pt_in, each with insertion of at
-most 3.0 ns (spi_rx_clk, line_clk) and skew of at most 0.6 ns.
+clock pin together. At ss a clkbuf_16 stage costs about 0.4 ns plus about
+1 ns per pF that it drives, and the gate itself about 0.5 ns, so the trunk
+leaves about 1.9 ns for the tree below each gate. The trees are therefore
+built by script in three light stages, each of clkbuf_16:
 
-The clock tree of run C2 (before routing, with placement parasitics)
+=========== ================================================================================
+Stage       Placement and load
+=========== ================================================================================
+Leaf        at the centroid of up to 24 sinks within 150 um
+Root        beside the gate, driving up to four leaves within 500 um
+Fanout      beside the gate, driving up to eight roots, where a gate would see more than six
+=========== ================================================================================
+
+Clusters are cut by recursive bisection across the longer side. The ungated
+groups get the same tree from their branch buffer. A leaf whose sinks are
+clocked more than 0.45 ns before the latest core_clk sink is then slowed, by
+a smaller clkbuf or a clkbuf_2 ahead of it, so that every group ends within
+the skew target without delaying the latest sink. spi_rx_clk enters at the
+north edge above the west strip and gets the same tree from its port.
+mgmt_clk enters beside the register port and line_clk beside pt_in, and the
+tool builds their trees. Each of spi_rx_clk and line_clk must have insertion
+of at most 3.0 ns and skew of at most 0.6 ns.
+
+The clock tree of run C3 (before routing, with placement parasitics)
 placed the gate clock pins at the latencies given in the following table,
-in ns after the core_clk port. Its core_clk insertion of 5.251 ns and skew of
-1.263 ns at ss still miss their targets, so these figures will move.
+in ns after the core_clk port.
 
 =========== =============== =============== ===============
 Gate        ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
 =========== =============== =============== ===============
-cg_pack     1.442           0.892           0.655
-cg_fifo     1.172           0.698           0.494
-cg_egress   1.587           1.009           0.761
-cg_lookup   1.586           1.008           0.760
-cg_stats    1.382           0.847           0.616
+cg_pack     1.332           0.858           0.651
+cg_fifo     1.087           0.673           0.491
+cg_egress   1.330           0.857           0.650
+cg_lookup   1.335           0.860           0.653
+cg_stats    1.194           0.751           0.556
 =========== =============== =============== ===============
 
 4. Crossings

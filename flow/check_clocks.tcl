@@ -15,7 +15,6 @@ source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 set block [ord::get_db_block]
 set gates {cg_pack cg_fifo cg_egress cg_lookup cg_stats}
@@ -27,6 +26,29 @@ proc result {ok item text} {
     if {!$ok} {
         incr failures
     }
+}
+
+# Extracted parasitics must belong to this database, so a net that the
+# SPEF names and the database lacks stops the check.
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    set spef $::env(SPEF)
+    if {![file exists $spef]} {
+        error "check_clocks: no parasitics at $spef"
+    }
+    if {[file mtime $spef] < [file mtime $::env(DESIGN_DB)]} {
+        error "check_clocks: $spef is older than $::env(DESIGN_DB)"
+    }
+    utl::teeStringBegin
+    read_spef $spef
+    set log [utl::teeStringEnd]
+    set unmatched [regexp -all -inline -line {^.*not found.*$} $log]
+    if {[llength $unmatched]} {
+        error "check_clocks: $spef does not match the database:\n[join [lrange $unmatched 0 9] \n]"
+    }
+    puts [format "%-5s %-14s %-13s %s" note parasitics $corner "extracted, $spef"]
+} else {
+    estimate_parasitics -placement
+    puts [format "%-5s %-14s %-13s %s" note parasitics $corner "estimated from placement"]
 }
 
 # Limits

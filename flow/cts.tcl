@@ -29,115 +29,252 @@ set gates {cg_pack cg_fifo cg_egress cg_lookup cg_stats}
 # Trunk
 # ----------------------------------------------------------------------------
 
-set branch     [[[[[$block findInst cg_pack.gate] findITerm CLK] getNet] getFirstOutput] getInst]
-set centre_net [[$branch findITerm A] getNet]
+set first [[[[$block findBTerm core_clk] getNet] get1stSignalInput 0] getInst]
+set branches {}
+foreach gate $gates {
+    lappend branches [[[[$block findInst $gate.gate] findITerm CLK] getNet] getFirstOutput]
+}
+set branches [lmap iterm $branches {$iterm getInst}]
+set centre_net [[[lindex $branches 0] findITerm A] getNet]
 set centre     [[$centre_net getFirstOutput] getInst]
-set first      [[[[$block findBTerm core_clk] getNet] get1stSignalInput 0] getInst]
 lassign [$centre getLocation] centre_x centre_y
 unset_dont_touch [get_cells {core_clk_repeater* core_clk_branch_*}]
 
-# Four repeaters and branch buffers halfway out put the gate clock pins
-# about 2.3 ns after the port at ss, where the gates need 1.0 to 1.6 ns.
-# The middle repeaters are taken out, so the first one drives the channel
-# to the centre, and the branch buffers move beside the centre buffer to
-# take the whole wire out to their gates off its load.
-set middle {}
-foreach inst [$block getInsts] {
-    if {[string match core_clk_repeater* [$inst getName]] && $inst ne $first && $inst ne $centre} {
-        lappend middle $inst
+# At ss every clkbuf_16 stage costs 0.4 to 0.55 ns, so the trunk keeps only
+# the repeater at the port, which drives the channel down to the centre,
+# and the branch buffers there, which drive the wires out to the gates.
+set trunk_loads {}
+foreach iterm [$centre_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend trunk_loads $iterm
     }
 }
-if {[llength $middle] != 2} {
-    error "expected two middle trunk repeaters, found [llength $middle]"
+set first_net [[$first findITerm X] getNet]
+foreach inst [$block getInsts] {
+    if {[string match core_clk_repeater* [$inst getName]] && $inst ne $first} {
+        set net [[$inst findITerm X] getNet]
+        odb::dbInst_destroy $inst
+        if {$net ne $centre_net} {
+            odb::dbNet_destroy $net
+        }
+    }
 }
-[$centre findITerm A] connect [[$first findITerm X] getNet]
-foreach inst $middle {
-    set net [[$inst findITerm X] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
+odb::dbNet_destroy $centre_net
+foreach iterm $trunk_loads {
+    $iterm connect $first_net
 }
 
+# ----------------------------------------------------------------------------
+# Regional gates
+# ----------------------------------------------------------------------------
+
+# Clock sink pins on a net: flop clocks and SRAM clocks
+proc sink_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+
+# Macro boxes with their halo, which a moved cell must stay out of
+set halo [expr {round(($macro_halo + 5.0) * $dbu)}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+}
+
+# A point moved out of any macro box to the box's nearest side
+proc clear_of_macros {x y} {
+    foreach box $::macro_boxes {
+        lassign $box lx ly ux uy
+        if {$x > $lx && $x < $ux && $y > $ly && $y < $uy} {
+            set sides [list [list [expr {$x - $lx}] $lx $y] [list [expr {$ux - $x}] $ux $y] \
+                [list [expr {$y - $ly}] $x $ly] [list [expr {$uy - $y}] $x $uy]]
+            lassign [lindex [lsort -integer -index 0 $sides] 0] distance x y
+        }
+    }
+    return [list $x $y]
+}
+
+# Middle of the range that holds 90% of the values
+proc middle {values} {
+    set values [lsort -integer $values]
+    set count [llength $values]
+    return [expr {([lindex $values [expr {$count / 20}]] + [lindex $values [expr {$count - 1 - $count / 20}]]) / 2}]
+}
+
+# Each gate moves to the centre of its region, and its branch buffer stays
+# at the trunk's centre.
 set step [expr {round(20.0 * $dbu)}]
-foreach gate $gates {
-    set buffer [[[[[$block findInst $gate.gate] findITerm CLK] getNet] getFirstOutput] getInst]
-    lassign [[$block findInst $gate.gate] getLocation] x y
+foreach gate $gates branch $branches {
+    set inst [$block findInst $gate.gate]
+    set xs {}
+    set ys {}
+    foreach iterm [sink_pins [[$inst findITerm GCLK] getNet]] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    lassign [clear_of_macros [middle $xs] [middle $ys]] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x $y
     set dx [expr {$x > $centre_x + $step ? $step : ($x < $centre_x - $step ? -$step : 0)}]
     set dy [expr {$y > $centre_y + $step ? $step : ($y < $centre_y - $step ? -$step : 0)}]
-    $buffer setPlacementStatus PLACED
-    $buffer setLocation [expr {$centre_x + $dx}] [expr {$centre_y + $dy}]
-}
-
-# ----------------------------------------------------------------------------
-# Tree roots
-# ----------------------------------------------------------------------------
-
-# The tree builder skips a net that holds a cell of its buffer list, and it
-# puts its root buffer at the centre of the sinks, far from a gate whose
-# output is too weak for that wire. Each gate therefore gets a plain buffer
-# beside it as the root of its tree, and the ungated sinks on the centre net
-# move to a tap of the same kind.
-set root_buffer sky130_fd_sc_hd__buf_16
-
-# insert_buffer puts the new cell near its loads whatever the location
-# given, so each root is moved to its place afterwards and held there.
-proc place_root {group net loads name x y} {
-    global block root_buffer tree_nets roots
-    set root [insert_buffer -net $net -buffer_cell $root_buffer {*}$loads -buffer_name $name -net_name ${name}_tree]
-    set root [$block findInst [get_full_name $root]]
-    dict set roots $group [$root getName]
-    $root setLocation $x $y
-    $root setPlacementStatus FIRM
-    lappend tree_nets [[[$root findITerm X] getNet] getName]
-}
-
-set tree_nets {}
-set roots [dict create]
-foreach gate $gates {
-    set inst [$block findInst $gate.gate]
-    lassign [$inst getLocation] x y
-    place_root $gate [[[$inst findITerm GCLK] getNet] getName] {} ${gate}_root $x [expr {$y + [[$inst getMaster] getHeight]}]
-}
-
-set ungated {}
-foreach iterm [$centre_net getITerms] {
-    if {[$iterm isInputSignal] && ![string match core_clk_branch_* [[$iterm getInst] getName]]} {
-        lappend ungated [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    }
-}
-place_root ungated [$centre_net getName] [list -load_pins $ungated] core_clk_tap $centre_x [expr {$centre_y - round(10.0 * $dbu)}]
-puts "ungated core_clk sinks: [llength $ungated]"
-
-# line_clk enters at the north edge, and its port alone would drive the
-# wire to the tree's root at the centre of the pass-through stages
-set port [$block findBTerm line_clk]
-place_root line_clk [[$port getNet] getName] {} line_clk_root [[$port getBBox] xMin] \
-    [expr {[[$port getBBox] yMin] - round(20.0 * $dbu)}]
-
-foreach port {spi_rx_clk mgmt_clk} {
-    lappend tree_nets [[[$block findBTerm $port] getNet] getName]
+    $branch setPlacementStatus PLACED
+    $branch setLocation [expr {$centre_x + $dx}] [expr {$centre_y + $dy}]
+    puts [format "%-10s at %.0f %.0f" $gate [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 
-# The tool otherwise sizes stages against the SDC's 0.75 ns slew limit.
-# Characterizing to 0.3 ns and 0.15 pF, without clkbuf_4, took 0.5 ns off
-# the port FIFO tree at ss.
-set tree_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-configure_cts_characterization -max_slew 0.3 -max_cap 0.15
+# The tool's trees below the gates had four to six levels of clkbuf_16
+# (run C2), 0.4 to 0.55 ns each at ss, and missed the insertion limit by
+# 1.75 ns. At ss a clkbuf_16 stage costs about 0.4 ns plus 1 ns per pF, so
+# each tree is built here with light stages: leaves drive up to 24 sinks
+# within 150 um, roots beside the driver drive up to four leaves within
+# 500 um over the wire to their part of the region, and where a driver would see more than
+# six roots, fanout buffers beside it drive up to eight roots each. Clusters
+# are cut by recursive bisection across the longer side, into parts of
+# equal count where the count binds.
+set tree_buffer  sky130_fd_sc_hd__clkbuf_16
+set leaf_size    24
+set leaf_span    150.0
+set root_fanout  4
+set root_span    500.0
+set root_limit   6
+set fanout_size  8
 
-# Dummy loads are left out, since with both corners loaded the tree builder
-# finds no layout for its dummy cell and stops (CTS-0118).
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_buffers -root_buf $trunk_buffer \
-    -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 150 \
-    -distance_between_buffers 400 -dont_use_dummy_load -apply_ndr none
+# Items are {x y object}
+proc cluster {items size span} {
+    set count [llength $items]
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$count <= 1 || ($count <= $size && max($width, $height) <= $span * $::dbu)} {
+        return [list $items]
+    }
+    set parts [expr {max(2, int(ceil(double($count) / $size)))}]
+    set items [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+    set cut [expr {round(double($count) * ($parts / 2) / $parts)}]
+    return [concat [cluster [lrange $items 0 [expr {$cut - 1}]] $size $span] \
+        [cluster [lrange $items $cut end] $size $span]]
+}
+
+proc centroid {items} {
+    set sum_x 0
+    set sum_y 0
+    foreach item $items {
+        incr sum_x [lindex $item 0]
+        incr sum_y [lindex $item 1]
+    }
+    return [list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]]
+}
+
+# A buffer at a point, its output on a new clock net that takes the loads
+proc tree_buffer {name x y input loads} {
+    global block tree_buffer tree_cells
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $tree_buffer] $name]
+    lassign [clear_of_macros $x $y] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$inst findITerm A] connect $input
+    lappend tree_cells $inst
+    return $inst
+}
+
+# Buffers in rows beside a driver at x y, one per cluster of loads
+proc beside {name net x y clusters} {
+    global dbu
+    set placed {}
+    set k 0
+    foreach cluster $clusters {
+        set column [expr {$k % 8}]
+        set row    [expr {$k / 8}]
+        set buffer [tree_buffer ${name}_$k [expr {$x + round(($column - 3.5) * 8.0 * $dbu)}] \
+            [expr {$y - round((6.0 + 3.0 * $row) * $dbu)}] $net [lmap item $cluster {lindex $item 2}]]
+        lappend placed [concat [centroid $cluster] [$buffer findITerm A]]
+        incr k
+    }
+    return $placed
+}
+
+proc build_tree {name net x y} {
+    global leaf_size leaf_span root_fanout root_span root_limit fanout_size
+    set sinks [lmap iterm [sink_pins $net] {concat [lrange [$iterm getAvgXY] 1 2] $iterm}]
+    set leaves {}
+    set k 0
+    foreach cluster [cluster $sinks $leaf_size $leaf_span] {
+        set buffer [tree_buffer ${name}_leaf_$k {*}[centroid $cluster] $net [lmap item $cluster {lindex $item 2}]]
+        lappend leaves [concat [centroid $cluster] [$buffer findITerm A]]
+        incr k
+    }
+    set roots [beside ${name}_root $net $x $y [cluster $leaves $root_fanout $root_span]]
+    set fanouts {}
+    if {[llength $roots] > $root_limit} {
+        set fanouts [beside ${name}_fanout $net $x [expr {$y + round(12.0 * $::dbu)}] [cluster $roots $fanout_size 1e6]]
+    }
+    puts [format "%-10s %5d sinks  %4d leaves  %3d roots  %d fanout buffers" $name [llength $sinks] \
+        [llength $leaves] [llength $roots] [llength $fanouts]]
+}
+
+set tree_cells {}
+foreach gate $gates {
+    set inst [$block findInst $gate.gate]
+    build_tree $gate [[$inst findITerm GCLK] getNet] {*}[$inst getLocation]
+}
+
+# Ungated sinks get a branch of their own from the centre
+set tap_loads {}
+foreach iterm [sink_pins $first_net] {
+    if {[$iterm getInst] ni $branches} {
+        lappend tap_loads $iterm
+    }
+}
+set tap [tree_buffer core_clk_tap $centre_x [expr {$centre_y - round(10.0 * $dbu)}] $first_net $tap_loads]
+build_tree ungated [[$tap findITerm X] getNet] {*}[$tap getLocation]
+
+# spi_rx_clk gets the same tree, from roots beside its port
+set port [$block findBTerm spi_rx_clk]
+build_tree spi_rx_clk [$port getNet] [[$port getBBox] xMin] [expr {[[$port getBBox] yMin] - round(20.0 * $dbu)}]
+
+# line_clk enters at the north edge, and its port alone would drive the
+# wire to the tool's tree at the centre of the pass-through stages
+set root_buffer sky130_fd_sc_hd__buf_16
+set port [$block findBTerm line_clk]
+set root [insert_buffer -net [[$port getNet] getName] -buffer_cell $root_buffer \
+    -buffer_name line_clk_root -net_name line_clk_tree]
+set root [$block findInst [get_full_name $root]]
+$root setLocation [[$port getBBox] xMin] [expr {[[$port getBBox] yMin] - round(20.0 * $dbu)}]
+$root setPlacementStatus FIRM
+lappend tree_cells $root
+
+configure_cts_characterization -max_slew 0.3 -max_cap 0.15
+clock_tree_synthesis -clk_nets [list [[[$root findITerm X] getNet] getName] [[[$block findBTerm mgmt_clk] getNet] getName]] \
+    -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} -root_buf sky130_fd_sc_hd__clkbuf_16 \
+    -sink_clustering_enable -dont_use_dummy_load -apply_ndr none
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Balancing
+# Arrivals
 # ----------------------------------------------------------------------------
 
 # Regional gate behind a clock net, or "ungated"
@@ -155,52 +292,97 @@ proc clock_group {net} {
     }
 }
 
-set sinks [dict create]
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        set net [$iterm getNet]
-        if {$net eq "NULL" || ![$iterm isInputSignal]} {
-            continue
+# core_clk sink arrivals at ss, by group and by leaf buffer
+proc sink_arrivals {} {
+    global block
+    set groups [dict create]
+    set leaves [dict create]
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal]} {
+                continue
+            }
+            if {!($pin in {clk0 clk1} || ($pin eq "CLK" && [$inst findITerm Q] ne "NULL"))} {
+                continue
+            }
+            set clock [clock_root $net]
+            set group [expr {$clock eq "core_clk" ? [clock_group $net] : $clock}]
+            set time [get_property [sta::find_pin "[$inst getName]/$pin"] arrival_max_rise]
+            dict lappend groups $group $time
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                error "[$net getName] at [$inst getName]/$pin has no driver"
+            }
+            if {$clock eq "core_clk"} {
+                dict lappend leaves [[$driver getInst] getName] $time
+            }
         }
-        if {!($pin in {clk0 clk1} || ($pin eq "CLK" && [$inst findITerm Q] ne "NULL"))} {
-            continue
-        }
-        if {[clock_root $net] eq "core_clk"} {
-            dict lappend sinks [clock_group $net] [sta::find_pin "[$inst getName]/$pin"]
-        }
+    }
+    return [list $groups $leaves]
+}
+
+proc report_arrivals {groups} {
+    foreach gate $::gates {
+        puts [format "arrival %-10s clock pin %.3f" $gate [get_property [get_pins $gate.gate/CLK] arrival_max_rise]]
+    }
+    dict for {group times} $groups {
+        set times [lsort -real $times]
+        puts [format "arrival %-10s %5d sinks  %.3f to %.3f, median %.3f" $group [llength $times] \
+            [lindex $times 0] [lindex $times end] [lindex $times [expr {[llength $times] / 2}]]]
     }
 }
 
-# Middle of a group's latest clock arrivals
-proc group_middle {pins} {
-    set times [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
-    return [expr {([lindex $times 0] + [lindex $times end]) / 2.0}]
-}
+# ----------------------------------------------------------------------------
+# Balancing
+# ----------------------------------------------------------------------------
 
-# The tool builds each tree on its own, so the six groups end at different
-# insertion delays. A group whose middle is early gets buffers after its
-# root, as many as the gap holds at about 0.24 ns each at ss.
-set delay_buffer sky130_fd_sc_hd__clkbuf_8
-set delay_step   0.24
-for {set round 1} {$round <= 4} {incr round} {
-    set middles [dict map {group pins} $sinks {group_middle $pins}]
-    set latest [tcl::mathfunc::max {*}[dict values $middles]]
-    puts "group balance $round: [dict map {group middle} $middles {format %.3f $middle}]"
-    set added 0
-    dict for {group middle} $middles {
-        set root [$block findInst [dict get $roots $group]]
-        for {set k 0} {$k < int(($latest - $middle) / $delay_step)} {incr k} {
-            insert_buffer -net [[[$root findITerm X] getNet] getName] -buffer_cell $delay_buffer \
-                -buffer_name ${group}_delay -net_name ${group}_delayed
-            incr added
+# Leaves whose sinks are clocked more than 0.45 ns before the latest core_clk
+# sink are slowed: a deficit above 0.3 ns takes a clkbuf_2 ahead of the
+# leaf, a smaller one a clkbuf_8 for the leaf. Smaller leaves broke the
+# 0.75 ns slew limit at their sinks. Nothing is made faster, so the latest
+# arrival stays where the trees put it.
+set leaf_sizes  {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8}
+set delay_cell  sky130_fd_sc_hd__clkbuf_2
+set skew_target 0.45
+for {set round 1} {$round <= 10} {incr round} {
+    lassign [sink_arrivals] groups leaves
+    set latest [tcl::mathfunc::max {*}[concat {*}[dict values [dict filter $groups script {group times} {
+        expr {$group ni {spi_rx_clk line_clk mgmt_clk}}}]]]]
+    set floor [expr {$latest - $skew_target}]
+    set slowed 0
+    dict for {name times} $leaves {
+        set deficit [expr {$floor - [tcl::mathfunc::min {*}$times]}]
+        if {$deficit <= 0 || ![string match *_leaf_* $name]} {
+            continue
         }
+        set leaf [$block findInst $name]
+        set size [lsearch $leaf_sizes [[$leaf getMaster] getName]]
+        if {$deficit > 0.3 || $size == [llength $leaf_sizes] - 1} {
+            set input [[$leaf findITerm A] getNet]
+            set delay [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] ${name}_delay$round]
+            $delay setLocation {*}[$leaf getLocation]
+            $delay setPlacementStatus PLACED
+            set net [odb::dbNet_create $block ${name}_delayed$round]
+            $net setSigType CLOCK
+            [$leaf findITerm A] disconnect
+            [$leaf findITerm A] connect $net
+            [$delay findITerm X] connect $net
+            [$delay findITerm A] connect $input
+            lappend tree_cells $delay
+        } else {
+            $leaf swapMaster [[ord::get_db] findMaster [lindex $leaf_sizes [expr {$size + 1}]]]
+        }
+        incr slowed
     }
-    if {!$added} {
+    puts [format "balance round %d: latest %.3f, %d leaves slowed" $round $latest $slowed]
+    if {!$slowed} {
         break
     }
     estimate_parasitics -placement
 }
+report_arrivals [lindex [sink_arrivals] 0]
 
 # ----------------------------------------------------------------------------
 # Legalization and checkpoint
@@ -208,7 +390,7 @@ for {set round 1} {$round <= 4} {incr round} {
 
 # Supplies go on before dont_touch, which global_connect skips
 global_connect
-set placed_by_script [get_cells [concat core_clk_repeater* core_clk_branch_* [dict values $roots]]]
+set placed_by_script [get_cells [concat core_clk_repeater* core_clk_branch_* [lmap inst $tree_cells {$inst getName}]]]
 set_dont_touch $placed_by_script
 foreach cell $placed_by_script {
     [$block findInst [get_full_name $cell]] setPlacementStatus PLACED
@@ -238,8 +420,13 @@ estimate_parasitics -placement
 # Repair
 # ----------------------------------------------------------------------------
 
+# Buffering in setup repair strung a chain of 49 buf_1 on a side branch of
+# a critical net, which then failed by 1.76 ns, so only sizing, pin swaps
+# and cloning are used here.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.05
+read_constraints constraints/func.sdc
+repair_timing -setup -setup_margin 0.05 -skip_buffering
 repair_timing -hold -hold_margin 0.05
 
 # scan_en is held low in the functional constraints, so its paths to the

@@ -36,6 +36,11 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
+# Synthesis leaves one tie cell for each constant, whose nets then span the
+# die (2.8 ns of slew at the SRAM write masks), so each load gets its own.
+repair_tie_fanout -separation 5 $tie_cell/HI
+repair_tie_fanout -separation 5 $tie_cell/LO
+
 # buffer_ports leaves out inputs under case analysis
 foreach port {scan_en test_mode} {
     insert_buffer -net [[[$block findBTerm $port] getNet] getName] -buffer_cell $port_buffer \
@@ -109,7 +114,12 @@ foreach net $wide_nets {
 }
 puts "buffer trees on [llength $wide_nets] nets"
 
+# The functional constraints hold scan_en and test_mode constant, which
+# would leave their nets unrepaired, so the case analysis is lifted for
+# repair_design and the constraints are read again after it.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 20
+read_constraints constraints/func.sdc
 
 # Setup with ideal clocks at the slow corner, with a margin for legalization
 repair_timing -setup -setup_margin $setup_margin
