@@ -9,8 +9,8 @@ Flow runs
 
 Each run of the flow that decided something is listed in the following table,
 with a record of its own where one was written. Timing is at ss_100C_1v60
-with 5% derates, the setup uncertainty and ideal clocks, since no clock tree
-is built before routing, except for C1, whose clocks are propagated. Overflow and DRC counts need global and detailed
+with 5% derates, the setup uncertainty and ideal clocks before the clock
+tree stage, and propagated clocks in the clock tree runs (C1 to C3). Overflow and DRC counts need global and detailed
 routing, which no run has reached yet.
 
 ===== ========= ============= ============ ============ =========== ========== ======= ============ ========================
@@ -22,6 +22,7 @@ P1    1be9e2c   placement     +0.006 ns    0.000 ns     +0.319 ns   (no route) (
 C1    11ff7a9   clock tree    +0.049 ns    0.000 ns     +0.003 ns   (no route) (none)  (see C1)     C1 record
 P2    d6ba521   placement     -0.102 ns    -0.205 ns    +0.580 ns   (no route) (none)  2,665,770    P2, C2 record
 C2    d6ba521   clock tree    -1.801 ns    -5.375 ns    +0.050 ns   (no route) (none)  (see C2)     P2, C2 record
+C3    865e531   clock tree    +0.095 ns    0.000 ns     +0.051 ns   (no route) (none)  (see C3)     C3 record
 ===== ========= ============= ============ ============ =========== ========== ======= ============ ========================
 
 The area of S0 is the synthesized cell area; that of P1 is the placed design
@@ -30,4 +31,5 @@ units and the flow, before the receive side's revision and the
 placement-stage repair, so they name no commit. C1 is the clock tree stage
 on the database of P1; its hold figure is at ff_n40C_1v95 and it misses the core_clk insertion and
 skew targets. P2 and C2 repeat P1 and C1 on the RTL with the test-mode reset
-bypass.
+bypass. C3 builds the clock trees by script and meets the clock targets at
+every corner with placement parasitics; its hold figure is at ff_n40C_1v95.
