@@ -167,3 +167,46 @@ L3   low      A stuck-at fault on a bypass mux's functional    None in the desig
               input holds its domain in reset, and scan in     with test_mode at 0 is needed at test, or the
               test mode cannot detect it                       faults are counted as untestable
 ==== ======== ================================================ ============================================== ===================================
+
+5. Review of the clock tree change
+==================================
+
+The trees built by script (plan section 3.2) replaced the tool's trees
+after run C2. The change was reviewed on a trial database of the clock tree
+stage, built before the final form of the balancing pass, with placement
+parasitics and with a congested global route of its own. The findings are
+given in the following table.
+
+==== ======== ================================================ ============================================== ===================================
+ID   Severity Failing case                                     Fix                                            Covered by
+==== ======== ================================================ ============================================== ===================================
+T1   high     Balancing sized leaves down to clkbuf_2 while    Leaves stay clkbuf_16 or clkbuf_8; larger      make check-clock-slew (worst 0.633
+              each drove up to 24 flops: 621 clock pins at up  deficits take a clkbuf_2 ahead of the leaf     ns at ss in run C3)
+              to 0.930 ns of slew at ss, over the 0.75 ns
+              limit
+T2   high     Routing takes the insertion and skew margins:    Open. Clock nets are routed on met3 and met4,  make check-clocks on the final
+              after a global route the trial gave 4.034 ns     and the channels are kept free of cells to     database with extracted
+              insertion, 0.933 ns skew and cg_lookup's gate at avoid detours; the figures on the routed       parasitics
+              1.701 ns at ss, as the branch nets' loads rose   layout are recorded in the run table
+              from 0.23 to 0.48 pF
+T3   medium   Roots beside the gate drive long wires, whose    Open, with T2                                  make check-clock-slew on the final
+              input slew at the leaves rose to 0.96 ns after                                                  database
+              the trial's global route
+T4   medium   Hold after the trial's global route missed by    Hold is repaired again at global route with    signoff slack at ff_n40C_1v95 in
+              0.072 ns at ff (38 endpoints, port FIFO          its parasitics, and by ECO on the routed       both modes
+              metadata to lookup data), and no stage after     database
+              the tree repaired hold
+T5   medium   test_mode reached the gates' SCE pins with 4.4   Placement and the tree stage lift the case     make check-clock-slew (gate_pins),
+              ns of slew, since the functional case analysis   analysis on scan_en and test_mode for          signoff electrical
+              left the net unrepaired                          repair_design
+T6   low      The balancing loop stopped after ten rounds      Twelve rounds, and a warning when leaves are   stage log of the clock tree
+              with leaves still early, without a message       still early at the end
+T7   low      The trial database's figures differed from the   None needed: the run table's C3 figures come   runs/c3_check_clocks.txt
+              run table's C3 row                               from the main build of the cited commit, and
+                                                               the trial predates it
+==== ======== ================================================ ============================================== ===================================
+
+The review found no fault in the sink query (every clock pin of the four
+clocks reached, no net left undriven), in the placement of tree cells
+against the macros, in gate enable setup at every corner, or in the gates'
+behaviour in test mode.

@@ -173,8 +173,8 @@ The core_clk port is at the north edge on the centre line. A repeater
 the die centre, where six branch buffers of the same kind drive the wires out
 to the five regional gates (sky130_fd_sc_hd__sdlclkp_4) and to the tree of the
 ungated groups. Each gate is placed at the centre of its region, taken as the
-middle of the range that holds 90% of its sinks in each axis. The gates are
-given in the following table.
+centre of its sinks' bounding box, which brings the farthest sink nearest.
+The gates are given in the following table.
 
 =========== ======================================== ===========================================================
 Gate        Region                                   Enable
@@ -321,11 +321,19 @@ Region          Contents
 =============== ===================================================================================
 West strip      PHY input registers along the west edge, decoder, crossing FIFO, packer, status
                 output registers
-Centre channel  pass-through bus on met2 and met4 with both stages near mid-height, core_clk trunk
+Centre channel  pass-through bus on met2 and met4 with both stages near mid-height, core_clk trunk,
+                and beside the middle macros the port FIFO metadata
 East strip      scheduler, hold, lookup logic, egress output registers along the east edge
 North channel   register port, registers and counters, clock and reset pins
-Macro channels  flops that drive and capture macro pins
+Macro channels  routes that cross the macro columns, kept free of placed logic
 =============== ===================================================================================
+
+Soft placement blockages keep the channels between vertically neighbouring
+macros free of cells, and the centre channel too except for the window
+beside the middle macros. With cells in those channels the first global
+route overflowed by 79,000 and spilled routes over the macros; with the
+whole centre channel blocked the port FIFO metadata moved east and the
+packer to metadata paths missed setup by 2.4 ns.
 
 The PHY bus (phy_dat, then phy_ctl) is on the west edge in the PHY's bit order,
 with stat_fifo. The egress stream is on the east edge. Clocks, resets, the

@@ -103,15 +103,13 @@ proc clear_of_macros {x y} {
     return [list $x $y]
 }
 
-# Middle of the range that holds 90% of the values
 proc middle {values} {
-    set values [lsort -integer $values]
-    set count [llength $values]
-    return [expr {([lindex $values [expr {$count / 20}]] + [lindex $values [expr {$count - 1 - $count / 20}]]) / 2}]
+    return [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
 }
 
-# Each gate moves to the centre of its region, and its branch buffer stays
-# at the trunk's centre.
+# Each gate moves to the centre of its sinks' bounding box, which brings
+# its farthest sink nearest, and its branch buffer stays at the trunk's
+# centre.
 set step [expr {round(20.0 * $dbu)}]
 foreach gate $gates branch $branches {
     set inst [$block findInst $gate.gate]
@@ -140,16 +138,19 @@ foreach gate $gates branch $branches {
 # (run C2), 0.4 to 0.55 ns each at ss, and missed the insertion limit by
 # 1.75 ns. At ss a clkbuf_16 stage costs about 0.4 ns plus 1 ns per pF, so
 # each tree is built here with light stages: leaves drive up to 24 sinks
-# within 150 um, roots beside the driver drive up to four leaves within
-# 500 um over the wire to their part of the region, and where a driver would see more than
-# six roots, fanout buffers beside it drive up to eight roots each. Clusters
-# are cut by recursive bisection across the longer side, into parts of
-# equal count where the count binds.
+# within 150 um, roots two fifths of the way from the driver to their part
+# of the region drive up to four leaves within 500 um, and where a driver
+# would see more than six roots, fanout buffers beside it drive up to eight
+# roots each. With the roots beside the driver, routed root nets of the
+# port FIFO's tree reached 0.96 ns of slew. Clusters are cut by recursive
+# bisection across the longer side, into parts of equal count where the
+# count binds.
 set tree_buffer  sky130_fd_sc_hd__clkbuf_16
 set leaf_size    24
 set leaf_span    150.0
 set root_fanout  4
 set root_span    500.0
+set root_share   0.4
 set root_limit   6
 set fanout_size  8
 
@@ -199,24 +200,28 @@ proc tree_buffer {name x y input loads} {
     return $inst
 }
 
-# Buffers in rows beside a driver at x y, one per cluster of loads
-proc beside {name net x y clusters} {
+# One buffer per cluster of loads, placed the given share of the way from
+# the driver at x y to the cluster's centroid, in rows where it is beside
+# the driver
+proc cluster_drivers {name net x y share clusters} {
     global dbu
     set placed {}
     set k 0
     foreach cluster $clusters {
+        lassign [centroid $cluster] cluster_x cluster_y
         set column [expr {$k % 8}]
         set row    [expr {$k / 8}]
-        set buffer [tree_buffer ${name}_$k [expr {$x + round(($column - 3.5) * 8.0 * $dbu)}] \
-            [expr {$y - round((6.0 + 3.0 * $row) * $dbu)}] $net [lmap item $cluster {lindex $item 2}]]
-        lappend placed [concat [centroid $cluster] [$buffer findITerm A]]
+        set buffer_x [expr {round($x + $share * ($cluster_x - $x) + (1.0 - $share) * ($column - 3.5) * 8.0 * $dbu)}]
+        set buffer_y [expr {round($y + $share * ($cluster_y - $y) - (1.0 - $share) * (6.0 + 3.0 * $row) * $dbu)}]
+        set buffer [tree_buffer ${name}_$k $buffer_x $buffer_y $net [lmap item $cluster {lindex $item 2}]]
+        lappend placed [list $cluster_x $cluster_y [$buffer findITerm A]]
         incr k
     }
     return $placed
 }
 
 proc build_tree {name net x y} {
-    global leaf_size leaf_span root_fanout root_span root_limit fanout_size
+    global leaf_size leaf_span root_fanout root_span root_share root_limit fanout_size
     set sinks [lmap iterm [sink_pins $net] {concat [lrange [$iterm getAvgXY] 1 2] $iterm}]
     set leaves {}
     set k 0
@@ -225,10 +230,12 @@ proc build_tree {name net x y} {
         lappend leaves [concat [centroid $cluster] [$buffer findITerm A]]
         incr k
     }
-    set roots [beside ${name}_root $net $x $y [cluster $leaves $root_fanout $root_span]]
+    set clusters [cluster $leaves $root_fanout $root_span]
+    set share [expr {[llength $clusters] > $root_limit ? $root_share : 0.0}]
+    set roots [cluster_drivers ${name}_root $net $x $y $share $clusters]
     set fanouts {}
     if {[llength $roots] > $root_limit} {
-        set fanouts [beside ${name}_fanout $net $x [expr {$y + round(12.0 * $::dbu)}] [cluster $roots $fanout_size 1e6]]
+        set fanouts [cluster_drivers ${name}_fanout $net $x [expr {$y + round(12.0 * $::dbu)}] 0.0 [cluster $roots $fanout_size 1e6]]
     }
     puts [format "%-10s %5d sinks  %4d leaves  %3d roots  %d fanout buffers" $name [llength $sinks] \
         [llength $leaves] [llength $roots] [llength $fanouts]]
@@ -346,7 +353,7 @@ proc report_arrivals {groups} {
 set leaf_sizes  {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8}
 set delay_cell  sky130_fd_sc_hd__clkbuf_2
 set skew_target 0.45
-for {set round 1} {$round <= 10} {incr round} {
+for {set round 1} {$round <= 12} {incr round} {
     lassign [sink_arrivals] groups leaves
     set latest [tcl::mathfunc::max {*}[concat {*}[dict values [dict filter $groups script {group times} {
         expr {$group ni {spi_rx_clk line_clk mgmt_clk}}}]]]]
@@ -381,6 +388,9 @@ for {set round 1} {$round <= 10} {incr round} {
         break
     }
     estimate_parasitics -placement
+}
+if {$slowed} {
+    utl::warn CTS 901 "balancing ended with $slowed leaves still early after [expr {$round - 1}] rounds"
 }
 report_arrivals [lindex [sink_arrivals] 0]
 

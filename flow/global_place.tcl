@@ -122,6 +122,51 @@ foreach inst $macros {
     set macro_top [expr {max($macro_top, double([$box yMax]) / $dbu)}]
 }
 
+# ----------------------------------------------------------------------------
+# Channel blockages
+# ----------------------------------------------------------------------------
+
+# The first global route overflowed by 79,000 in the centre channel and
+# between the macros, where the placer had packed port FIFO metadata and
+# lookup flops, and routes spilled over the macros. The centre channel is
+# kept for the pass-through bus and the trunk, except for a window beside
+# the middle macros, where the port FIFO metadata stays between the packer
+# and the scheduler (with the whole channel blocked, the packer to metadata
+# paths missed setup by 2.4 ns). The channels between vertically
+# neighbouring macros are kept for the routes that cross the columns. The
+# blockages are soft, so that the cells that the scripts place there and
+# those that legalization moves stay legal.
+proc soft_blockage {lx ly ux uy} {
+    global block dbu
+    set blockage [odb::dbBlockage_create $block [expr {round($lx * $dbu)}] [expr {round($ly * $dbu)}] \
+        [expr {round($ux * $dbu)}] [expr {round($uy * $dbu)}]]
+    $blockage setSoft
+}
+
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box yMin] < round($centre_y * $dbu) && [$box yMax] > round($centre_y * $dbu)} {
+        set window_ly [expr {double([$box yMin]) / $dbu}]
+        set window_uy [expr {double([$box yMax]) / $dbu}]
+    }
+}
+soft_blockage $west_ux $core_ly $east_lx $window_ly
+soft_blockage $west_ux $window_uy $east_lx $core_uy
+foreach column [list [list $west_lx $west_ux] [list $east_lx $east_ux]] {
+    lassign $column lx ux
+    set boxes {}
+    foreach inst $macros {
+        set box [$inst getBBox]
+        if {[$box xMin] >= round($lx * $dbu) - 1 && [$box xMax] <= round($ux * $dbu) + 1} {
+            lappend boxes [list [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+        }
+    }
+    set boxes [lsort -real -index 0 $boxes]
+    for {set k 1} {$k < [llength $boxes]} {incr k} {
+        soft_blockage $lx [lindex $boxes [expr {$k - 1}] 1] $ux [lindex $boxes $k 0]
+    }
+}
+
 # Puts an instance on the row nearest to a point, on the site grid, with
 # the row's orientation, and fixes it there for global placement. Detailed
 # placement settles any overlap later.

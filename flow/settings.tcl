@@ -76,7 +76,7 @@ set met5_offset    13.6
 # Placement
 # ----------------------------------------------------------------------------
 
-set place_density  0.50
+set place_density  0.45
 set place_options  {}
 set trunk_buffer   sky130_fd_sc_hd__clkbuf_16
 set trunk_spacing  300.0
