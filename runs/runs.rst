@@ -23,6 +23,8 @@ C1    11ff7a9   clock tree    +0.049 ns    0.000 ns     +0.003 ns   (no route) (
 P2    d6ba521   placement     -0.102 ns    -0.205 ns    +0.580 ns   (no route) (none)  2,665,770    P2, C2 record
 C2    d6ba521   clock tree    -1.801 ns    -5.375 ns    +0.050 ns   (no route) (none)  (see C2)     P2, C2 record
 C3    865e531   clock tree    +0.095 ns    0.000 ns     +0.051 ns   (no route) (none)  (see C3)     C3 record
+P3    e48c147   placement     -0.248 ns    -1.370 ns    +0.601 ns   5,919      (none)  2,683,491    P3, C4 record
+C4    e48c147   clock tree    -0.069 ns    -0.069 ns    +0.051 ns   (see P3)   (none)  (see C4)     P3, C4 record
 ===== ========= ============= ============ ============ =========== ========== ======= ============ ========================
 
 The area of S0 is the synthesized cell area; that of P1 is the placed design
@@ -33,3 +35,5 @@ on the database of P1; its hold figure is at ff_n40C_1v95 and it misses the core
 skew targets. P2 and C2 repeat P1 and C1 on the RTL with the test-mode reset
 bypass. C3 builds the clock trees by script and meets the clock targets at
 every corner with placement parasitics; its hold figure is at ff_n40C_1v95.
+P3 adds soft blockages over the channels, and its overflow is that of a
+global route of five congestion rounds. C4 is its clock tree.
