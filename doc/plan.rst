@@ -222,18 +222,20 @@ mgmt_clk enters beside the register port and line_clk beside pt_in, and the
 tool builds their trees. Each of spi_rx_clk and line_clk must have insertion
 of at most 3.0 ns and skew of at most 0.6 ns.
 
-The clock tree of run C3 (before routing, with placement parasitics)
+The clock tree of run C5 (before routing, with placement parasitics)
 placed the gate clock pins at the latencies given in the following table,
-in ns after the core_clk port.
+in ns after the core_clk port. Its core_clk insertion is 3.459 ns and its
+skew 0.455 ns at ss. A global route adds load to the long branch and root
+nets, so the routed figures will be higher (design review row T2).
 
 =========== =============== =============== ===============
 Gate        ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
 =========== =============== =============== ===============
-cg_pack     1.332           0.858           0.651
-cg_fifo     1.087           0.673           0.491
-cg_egress   1.330           0.857           0.650
-cg_lookup   1.335           0.860           0.653
-cg_stats    1.194           0.751           0.556
+cg_pack     1.196           0.757           0.562
+cg_fifo     1.088           0.677           0.494
+cg_egress   1.170           0.737           0.545
+cg_lookup   1.200           0.760           0.565
+cg_stats    1.281           0.823           0.620
 =========== =============== =============== ===============
 
 4. Crossings

@@ -129,13 +129,16 @@ foreach inst $macros {
 # The first global route overflowed by 79,000 in the centre channel and
 # between the macros, where the placer had packed port FIFO metadata and
 # lookup flops, and routes spilled over the macros. The centre channel is
-# kept for the pass-through bus and the trunk, except for a window beside
-# the middle macros, where the port FIFO metadata stays between the packer
-# and the scheduler (with the whole channel blocked, the packer to metadata
-# paths missed setup by 2.4 ns). The channels between vertically
-# neighbouring macros are kept for the routes that cross the columns. The
-# blockages are soft, so that the cells that the scripts place there and
-# those that legalization moves stay legal.
+# kept for the pass-through bus and the trunk beside the macros, and the
+# channels between vertically neighbouring macros for the routes that cross
+# the columns. The two crossings of those channels with the centre channel
+# stay open, with the inner ends of the macro channels, so that the port
+# FIFO metadata sits between the packer and the scheduler where its routes
+# run east and west freely (with every channel blocked the packer to
+# metadata paths missed setup by 2.4 ns, and with a window beside the
+# middle macros that window overflowed). The blockages are soft, so that
+# the cells that the scripts place there and those that legalization moves
+# stay legal.
 proc soft_blockage {lx ly ux uy} {
     global block dbu
     set blockage [odb::dbBlockage_create $block [expr {round($lx * $dbu)}] [expr {round($ly * $dbu)}] \
@@ -143,28 +146,29 @@ proc soft_blockage {lx ly ux uy} {
     $blockage setSoft
 }
 
+set rows {}
 foreach inst $macros {
     set box [$inst getBBox]
-    if {[$box yMin] < round($centre_y * $dbu) && [$box yMax] > round($centre_y * $dbu)} {
-        set window_ly [expr {double([$box yMin]) / $dbu}]
-        set window_uy [expr {double([$box yMax]) / $dbu}]
+    if {[$box xMax] <= round($centre_x * $dbu)} {
+        lappend rows [list [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
     }
 }
-soft_blockage $west_ux $core_ly $east_lx $window_ly
-soft_blockage $west_ux $window_uy $east_lx $core_uy
-foreach column [list [list $west_lx $west_ux] [list $east_lx $east_ux]] {
-    lassign $column lx ux
-    set boxes {}
-    foreach inst $macros {
-        set box [$inst getBBox]
-        if {[$box xMin] >= round($lx * $dbu) - 1 && [$box xMax] <= round($ux * $dbu) + 1} {
-            lappend boxes [list [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
-        }
-    }
-    set boxes [lsort -real -index 0 $boxes]
-    for {set k 1} {$k < [llength $boxes]} {incr k} {
-        soft_blockage $lx [lindex $boxes [expr {$k - 1}] 1] $ux [lindex $boxes $k 0]
-    }
+set rows [lsort -real -index 0 $rows]
+
+# Centre channel beside each macro row and beyond the outer rows
+foreach row $rows {
+    lassign $row ly uy
+    soft_blockage $west_ux $ly $east_lx $uy
+}
+soft_blockage $west_ux $core_ly $east_lx [lindex $rows 0 0]
+soft_blockage $west_ux [lindex $rows end 1] $east_lx $core_uy
+
+# Macro channels, except their inner ends at the crossings
+for {set k 1} {$k < [llength $rows]} {incr k} {
+    set ly [lindex $rows [expr {$k - 1}] 1]
+    set uy [lindex $rows $k 0]
+    soft_blockage $west_lx $ly [expr {$west_ux - $crossing_reach}] $uy
+    soft_blockage [expr {$east_lx + $crossing_reach}] $ly $east_ux $uy
 }
 
 # Puts an instance on the row nearest to a point, on the site grid, with

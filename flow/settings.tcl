@@ -77,7 +77,10 @@ set met5_offset    13.6
 # ----------------------------------------------------------------------------
 
 set place_density  0.45
-set place_options  {}
+set crossing_reach 150.0
+# One site of padding each side spreads the packer, whose routes overflowed
+# at 0.45 without it
+set place_options  {-pad_left 1 -pad_right 1}
 set trunk_buffer   sky130_fd_sc_hd__clkbuf_16
 set trunk_spacing  300.0
 set port_buffer    sky130_fd_sc_hd__buf_4
