@@ -25,6 +25,10 @@ C2    d6ba521   clock tree    -1.801 ns    -5.375 ns    +0.050 ns   (no route) (
 C3    865e531   clock tree    +0.095 ns    0.000 ns     +0.051 ns   (no route) (none)  (see C3)     C3 record
 P3    e48c147   placement     -0.248 ns    -1.370 ns    +0.601 ns   5,919      (none)  2,683,491    P3, C4 record
 C4    e48c147   clock tree    -0.069 ns    -0.069 ns    +0.051 ns   (see P3)   (none)  (see C4)     P3, C4 record
+G4    e48c147   global route  -4.45 ns     -912.89 ns   -0.59 ns    6,408      (none)  (see C4)     P4, C5 record
+P4    7a4e833   placement     -0.053 ns    -0.065 ns    +0.590 ns   2,795      (none)  2,695,993    P4, C5 record
+C5    7a4e833   clock tree    +0.052 ns    0.000 ns     +0.053 ns   (see P4)   (none)  (see C5)     P4, C5 record
+G5    7a4e833   global route  -4.19 ns     -293.07 ns   -0.33 ns    1,083      (none)  (see C5)     P4, C5 record
 ===== ========= ============= ============ ============ =========== ========== ======= ============ ========================
 
 The area of S0 is the synthesized cell area; that of P1 is the placed design
@@ -36,4 +40,9 @@ skew targets. P2 and C2 repeat P1 and C1 on the RTL with the test-mode reset
 bypass. C3 builds the clock trees by script and meets the clock targets at
 every corner with placement parasitics; its hold figure is at ff_n40C_1v95.
 P3 adds soft blockages over the channels, and its overflow is that of a
-global route of five congestion rounds. C4 is its clock tree.
+global route of five congestion rounds. C4 is its clock tree. G4 and G5 are
+global routes of fifteen congestion rounds with the overflow allowed, timed
+with global-route parasitics at ss before any repair at that stage, hold
+too. P4 opens the channel crossings, and C5 is its clock tree. P4's
+overflow and placed timing come from a trial build of the same placement
+script, whose design area equals the main build's.
