@@ -85,8 +85,45 @@ $(BUILD)/reports/5_cts_timing_%.txt: $(BUILD)/5_cts.odb flow/report_cts.tcl $(SD
 	$(call stage,MODE=$* $(OPENROAD) flow/report_cts.tcl,5_cts_timing_$*)
 	@cat $@
 
-route finish:
-	@echo "$@: not implemented yet"; exit 1
+.PHONY: grt gds views-out
+
+# The routing stages are the largest, so their logs end with the peak memory
+TIMED   := /usr/bin/time -f "peak memory %M KB"
+KLAYOUT := $(or $(PYTHON_EXE),python3)
+
+grt:       $(BUILD)/6_1_grt.odb
+route:     $(BUILD)/6_2_route.odb
+finish:    $(BUILD)/6_final.odb
+gds:       $(BUILD)/6_final.gds
+
+$(BUILD)/6_1_grt.odb: $(BUILD)/5_cts.odb flow/global_route.tcl $(SDC) flow/settings.tcl flow/procedures.tcl
+	$(call stage,$(TIMED) $(OPENROAD) flow/global_route.tcl,6_1_grt)
+	@cat $(BUILD)/reports/6_1_grt.txt
+
+$(BUILD)/6_2_route.odb: $(BUILD)/6_1_grt.odb flow/route.tcl flow/settings.tcl flow/procedures.tcl
+	$(call stage,$(TIMED) $(OPENROAD) flow/route.tcl,6_2_route)
+	@cat $(BUILD)/reports/6_2_route.txt
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final_pg.v &: \
+        $(BUILD)/6_2_route.odb flow/finish.tcl flow/settings.tcl flow/procedures.tcl
+	$(call stage,$(TIMED) $(OPENROAD) flow/finish.tcl,6_final)
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def $(VIEWS) flow/gds.py
+	$(call stage,$(TIMED) $(KLAYOUT) flow/gds.py,6_gds)
+
+# Hand-off views. Each corner's timing model is written in a session of its
+# own, since with several corners loaded the fast model takes the slow
+# clock-to-output times.
+HANDOFF := $(BUILD)/handoff
+MODELS  := $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(HANDOFF)/spi4rx_$(corner).lib)
+
+views-out: $(HANDOFF)/spi4rx.lef $(MODELS)
+
+$(HANDOFF)/spi4rx.lef $(HANDOFF)/spi4rx.spef &: $(BUILD)/6_final.odb $(BUILD)/6_final.v flow/handoff.tcl $(SDC) flow/settings.tcl
+	$(call stage,$(OPENROAD) flow/handoff.tcl,6_handoff)
+
+$(HANDOFF)/spi4rx_%.lib: $(HANDOFF)/spi4rx.spef flow/timing_model.tcl $(SDC) flow/settings.tcl flow/procedures.tcl
+	$(call stage,CORNER=$* $(OPENROAD) flow/timing_model.tcl,6_model_$*)
 
 # ----------------------------------------------------------------------------
 # Checks

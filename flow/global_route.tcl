@@ -1,0 +1,127 @@
+# ============================================================================
+# global_route.tcl    global routing and antenna repair of spi4rx
+# ============================================================================
+
+source flow/settings.tcl
+source flow/procedures.tcl
+set_thread_count $threads
+
+read_db $build/5_cts.odb
+read_liberty $slow_lib
+read_liberty $sram_lib
+set_dont_use $dont_use
+
+set block [ord::get_db_block]
+
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+
+# met5 carries only the grid. Clocks stay on met3 and met4, the layers that
+# the tree was estimated on.
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock met3-$max_signal_layer
+
+# Capacity held back from each layer. The lower layers lose the most, since
+# pin access and the rails crowd them, and the spread that this gives the
+# global routes keeps the detailed router's work local.
+set layer_adjustments {
+    met1 0.45
+    met2 0.35
+    met3 0.10
+    met4 0.10
+}
+dict for {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+pin_access
+
+utl::teeStringBegin
+global_route -congestion_report_file $build/reports/6_1_grt_congestion.rpt -verbose
+set log [utl::teeStringEnd]
+
+# Usage and overflow by layer, from the router's final table
+set report [open $build/reports/6_1_grt.txt w]
+set table 0
+foreach line [split $log \n] {
+    if {[string match "*Final congestion report*" $line]} {
+        set table 1
+    }
+    if {$table} {
+        puts $report $line
+        if {[string match "Total*" $line]} {
+            break
+        }
+    }
+}
+regexp {Total wirelength: ([0-9.]+) um} $log -> wire_length
+puts $report "\nwire length  $wire_length um"
+close $report
+
+# ----------------------------------------------------------------------------
+# Repair with global-route parasitics
+# ----------------------------------------------------------------------------
+
+# Routed detours put up to 0.77 pF on nets that placement repair had
+# buffered for its own estimate, and took setup at ss to -4.19 ns, so slew,
+# capacitance, setup and hold are repaired again here, with the changed
+# nets routed incrementally. The case analysis on scan_en and test_mode is
+# lifted for repair_design, as at placement.
+estimate_parasitics -global_routing
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20 -cap_margin 20
+read_constraints constraints/func.sdc
+repair_timing -setup -setup_margin 0.0 -skip_buffering
+repair_timing -hold -hold_margin 0.05
+unset_case_analysis [get_ports scan_en]
+read_constraints constraints/shift.sdc
+repair_timing -hold -hold_margin 0.05
+read_constraints constraints/func.sdc
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $build/reports/6_1_grt_incremental_congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# Diodes go in with a legalization, so the tie cells get their padding first.
+set_placement_padding -masters $tie_cell -left 1 -right 1
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+global_connect
+check_supplies
+check_antennas -report_file $build/reports/6_1_grt_antennas.txt
+
+set diodes 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+        incr diodes
+    }
+}
+set report [open $build/reports/6_1_grt.txt a]
+puts $report [format "%-12s %d" diodes $diodes]
+close $report
+
+# ----------------------------------------------------------------------------
+# Timing at global route
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db $build/6_1_grt.odb
