@@ -29,6 +29,7 @@ G4    e48c147   global route  -4.45 ns     -912.89 ns   -0.59 ns    6,408      (
 P4    7a4e833   placement     -0.053 ns    -0.065 ns    +0.590 ns   2,795      (none)  2,695,993    P4, C5 record
 C5    7a4e833   clock tree    +0.052 ns    0.000 ns     +0.053 ns   (see P4)   (none)  (see C5)     P4, C5 record
 G5    7a4e833   global route  -4.19 ns     -293.07 ns   -0.33 ns    1,083      (none)  (see C5)     P4, C5 record
+T1    3f27083   sign-off      -5.886 ns    -3242 ns     -0.654 ns   6,408      26,163  969,590      T1 record
 ===== ========= ============= ============ ============ =========== ========== ======= ============ ========================
 
 The area of S0 is the synthesized cell area; that of P1 is the placed design
@@ -43,6 +44,8 @@ P3 adds soft blockages over the channels, and its overflow is that of a
 global route of five congestion rounds. C4 is its clock tree. G4 and G5 are
 global routes of fifteen congestion rounds with the overflow allowed, timed
 with global-route parasitics at ss before any repair at that stage, hold
-too. P4 opens the channel crossings, and C5 is its clock tree. P4's
+too. P4 opens the channel crossings, and C5 is its clock tree. T1 routes
+G4 to a GDS as a trial and gives the sign-off command's figures (hold at
+ss, area the cell area). P4's
 overflow and placed timing come from a trial build of the same placement
 script, whose design area equals the main build's.
