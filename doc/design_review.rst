@@ -186,8 +186,8 @@ T1   high     Balancing sized leaves down to clkbuf_2 while    Leaves stay clkbu
               limit
 T2   high     Routing takes the insertion and skew margins:    Open. Clock nets are routed on met3 and met4,  make check-clocks on the final
               after a global route the trial gave 4.034 ns     and the channels are kept free of cells to     database with extracted
-              insertion, 0.933 ns skew and cg_lookup's gate at avoid detours; the figures on the routed       parasitics
-              1.701 ns at ss, as the branch nets' loads rose   layout are recorded in the run table
+              insertion, 0.933 ns skew and cg_lookup's gate at avoid detours; the trial route of run T1 gave  parasitics (run T1: failed)
+              1.701 ns at ss, as the branch nets' loads rose   4.681 ns and 1.557 ns at ss
               from 0.23 to 0.48 pF
 T3   medium   Roots beside the gate drive long wires, whose    Open, with T2                                  make check-clock-slew on the final
               input slew at the leaves rose to 0.96 ns after                                                  database
