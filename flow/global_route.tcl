@@ -28,10 +28,12 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock met3-$max_
 
 # Capacity held back from each layer. The lower layers lose the most, since
 # pin access and the rails crowd them, and the spread that this gives the
-# global routes keeps the detailed router's work local.
+# global routes keeps the detailed router's work local. With 0.45 and 0.35
+# on met1 and met2 the route of run C5 kept an overflow of 1,083 after
+# fifteen rounds; with 0.35 and 0.25 it kept 119 after fifty.
 set layer_adjustments {
-    met1 0.45
-    met2 0.35
+    met1 0.35
+    met2 0.25
     met3 0.10
     met4 0.10
 }
