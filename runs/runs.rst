@@ -29,7 +29,7 @@ G4    e48c147   global route  -4.45 ns     -912.89 ns   -0.59 ns    6,408      (
 P4    7a4e833   placement     -0.053 ns    -0.065 ns    +0.590 ns   2,795      (none)  2,695,993    P4, C5 record
 C5    7a4e833   clock tree    +0.052 ns    0.000 ns     +0.053 ns   (see P4)   (none)  (see C5)     P4, C5 record
 G5    7a4e833   global route  -4.19 ns     -293.07 ns   -0.33 ns    1,083      (none)  (see C5)     P4, C5 record
-G6    (next)    global route  (not timed)  (not timed)  (not timed) 119        (none)  (see C5)     (run table only)
+G6    51044a3   global route  (not timed)  (not timed)  (not timed) 119        (none)  (see C5)     (run table only)
 T1    3f27083   sign-off      -5.886 ns    -3242 ns     -0.654 ns   6,408      26,163  969,590      T1 record
 ===== ========= ============= ============ ============ =========== ========== ======= ============ ========================
 
@@ -49,7 +49,6 @@ too. P4 opens the channel crossings, and C5 is its clock tree. T1 routes
 G4 to a GDS as a trial and gives the sign-off command's figures (hold at
 ss, area the cell area). G6 is the global route of C5 with less capacity
 held back on met1 and met2 (0.35 and 0.25 in place of 0.45 and 0.35),
-after fifty rounds, without repair; it names the commit that follows
-the table's. P4's
+after fifty rounds, timed by no repair or report of its own. P4's
 overflow and placed timing come from a trial build of the same placement
 script, whose design area equals the main build's.

@@ -25,7 +25,7 @@ The design is not signed off. The RTL is frozen at commit d6ba521: later
 RTL changes need a reason from a report, a review or a failing test. The
 flow runs through the clock tree with every clock target met at every
 corner with placement parasitics (run C5), and through global routing,
-where an overflow of 1,083 remains and setup misses by 4.19 ns with
+where an overflow of 119 remains (run G6) and setup misses by 4.19 ns with
 global-route parasitics before the repair that the global-route stage now
 holds (run G5). Detailed routing, GDS and a whole sign-off run were done
 only as a trial on the earlier placement of run C4 (run T1), whose verdict
@@ -55,7 +55,7 @@ result and the run and commit it came from.
 | Gate enable setup, propagated clocks | met | met at every corner | C5, 7a4e833 |
 | Clock pin slew at every tree pin | 0.75 ns (SDC) | 0.492 ns worst at ss, both modes (placement parasitics) | C5, 7a4e833 |
 | Timing after the tree | met | core_clk +0.052 ns setup at ss, +0.053 ns hold at ff | C5, 7a4e833 |
-| Global route | no overflow | 1,083 (missed) | G5, 7a4e833 |
+| Global route | no overflow | 119 after fifty rounds (missed) | G6, 51044a3 |
 | Timing at global route | met | -4.19 ns setup, -0.33 ns hold at ss before repair (missed) | G5, 7a4e833 |
 | Static IR drop | 3% per rail | 0.34% at ss (sign-off ir passed) | T1, 3f27083 |
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 22 passed, 8 failed (trial route) | T1, 3f27083 |
@@ -70,9 +70,9 @@ flat and no separate flat-timing script is needed.
 
 ## What is open
 
-- Global routing leaves an overflow of 1,083 at the south-west corner of
-  the bottom west macro and along the north edge (run G5), so the
-  global-route stage stops there, and its repair on global-route
+- Global routing leaves an overflow of 119, mostly along the north edge
+  west of the centre (run G6; 1,083 in run G5 before the met1 and met2
+  adjustments were lowered), so the global-route stage stops there, and its repair on global-route
   parasitics, which needs a route without overflow, has not run (GRT-0232).
   Routed detours took setup to -4.19 ns at ss on packer nets of up to
   0.77 pF before that repair.
