@@ -87,7 +87,7 @@ $(BUILD)/reports/5_cts_timing_%.txt: $(BUILD)/5_cts.odb flow/report_cts.tcl $(SD
 
 .PHONY: grt gds views-out
 
-# The routing stages are the largest, so their logs end with the peak memory
+# The logs of the routing and finishing stages end with their peak memory
 TIMED   := /usr/bin/time -f "peak memory %M KB"
 KLAYOUT := $(or $(PYTHON_EXE),python3)
 

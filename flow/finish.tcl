@@ -7,14 +7,13 @@ source flow/procedures.tcl
 set_thread_count $threads
 
 read_db $build/6_2_route.odb
-set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 
-# Decap cells take every gap of three sites or more. Their only metal is
-# the met1 rail pair, which lies on the grid's own rails, so the routed
+# Decap cells take every gap of three sites or more. Above li1 they hold
+# only the met1 rails, which lie on the grid's own rails, so the routed
 # wires keep their spacing.
 set decap_cells {
     sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6

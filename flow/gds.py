@@ -24,21 +24,21 @@ work     = os.path.join(build, "gds")
 # ----------------------------------------------------------------------------
 
 os.makedirs(work, exist_ok=True)
-lef_sources = [
+
+def copy(source):
+    target = os.path.join(work, os.path.basename(source))
+    shutil.copyfile(source, target)
+    return target
+
+lefs = [copy(path) for path in (
     os.path.join(platform, "lef", "sky130_fd_sc_hd.tlef"),
     os.path.join(platform, "lef", "sky130_fd_sc_hd_merged.lef"),
     os.path.join(build, "views", sram + ".lef"),
-]
-gds_sources = [
+)]
+layouts = [copy(path) for path in (
     os.path.join(kit, "sky130_fd_sc_hd", "gds", "sky130_fd_sc_hd.gds"),
     os.path.join(kit, "sky130_sram_macros", "gds", sram + ".gds"),
-]
-lefs = []
-layouts = []
-for source, copies in [(path, lefs) for path in lef_sources] + [(path, layouts) for path in gds_sources]:
-    target = os.path.join(work, os.path.basename(source))
-    shutil.copyfile(source, target)
-    copies.append(target)
+)]
 
 # KLayout resolves the LEF paths of a .lyt from the folder of the DEF that it
 # reads, and drops every via of a LEF that it cannot find with a warning

@@ -85,6 +85,13 @@ flat and no separate flat-timing script is needed.
   the hand-off views on a finished layout, and `make signoff` from a clean
   checkout have not run. The whole sign-off run exists only on the trial
   route of run T1, and each of its failures has a row in signoff/pending.
+- The hand-off views have been written only from a trial layout. The SDC
+  copies source the sign-off command's port-budget file by its path on this
+  machine, the Liberty models cover the functional mode only, the SRAM has a
+  typical view only (derated for ss and ff), and the SPEF comes from the
+  one corner of the platform's extraction rules.
+- The route stage's antenna loop and its count of violations from the
+  router's log have not run as committed.
 - The block is 1.66 times the planned cell count (record of run S0).
 
 ## Layout of the repository
