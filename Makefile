@@ -76,6 +76,12 @@ picture: $(BUILD)/4_place.odb flow/picture.tcl flow/picture.py
 	DESIGN_DB=$(BUILD)/4_place.odb PICTURE_DATA=$(BUILD)/reports/picture.txt $(OPENROAD) flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	python3 flow/picture.py $(BUILD)/reports/picture.txt $(BUILD)/reports/placed.png
 
+# Layout picture of the final GDS, routing layers met1 to met4
+picture-routed: $(BUILD)/reports/routed.png
+
+$(BUILD)/reports/routed.png: $(BUILD)/6_final.gds flow/picture_routed.py
+	$(KLAYOUT) flow/picture_routed.py $(BUILD)/6_final.gds $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp $@
+
 cts:       $(BUILD)/reports/5_cts_timing_func.txt $(BUILD)/reports/5_cts_timing_shift.txt
 
 $(BUILD)/5_cts.odb: $(BUILD)/4_place.odb flow/cts.tcl $(SDC) flow/settings.tcl flow/procedures.tcl
@@ -85,7 +91,7 @@ $(BUILD)/reports/5_cts_timing_%.txt: $(BUILD)/5_cts.odb flow/report_cts.tcl $(SD
 	$(call stage,MODE=$* $(OPENROAD) flow/report_cts.tcl,5_cts_timing_$*)
 	@cat $@
 
-.PHONY: grt gds views-out
+.PHONY: grt eco gds views-out picture-routed
 
 # The logs of the routing and finishing stages end with their peak memory
 TIMED   := /usr/bin/time -f "peak memory %M KB"
@@ -93,6 +99,7 @@ KLAYOUT := $(or $(PYTHON_EXE),python3)
 
 grt:       $(BUILD)/6_1_grt.odb
 route:     $(BUILD)/6_2_route.odb
+eco:       $(BUILD)/6_3_eco.odb
 finish:    $(BUILD)/6_final.odb
 gds:       $(BUILD)/6_final.gds
 
@@ -104,8 +111,13 @@ $(BUILD)/6_2_route.odb: $(BUILD)/6_1_grt.odb flow/route.tcl flow/settings.tcl fl
 	$(call stage,$(TIMED) $(OPENROAD) flow/route.tcl,6_2_route)
 	@cat $(BUILD)/reports/6_2_route.txt
 
+# Repair on extracted parasitics, with the changed nets routed again
+$(BUILD)/6_3_eco.odb: $(BUILD)/6_2_route.odb flow/eco.tcl $(SDC) flow/settings.tcl flow/procedures.tcl
+	$(call stage,$(TIMED) $(OPENROAD) flow/eco.tcl,6_3_eco)
+	@cat $(BUILD)/reports/6_3_eco.txt
+
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final_pg.v &: \
-        $(BUILD)/6_2_route.odb flow/finish.tcl flow/settings.tcl flow/procedures.tcl
+        $(BUILD)/6_3_eco.odb flow/finish.tcl flow/settings.tcl flow/procedures.tcl
 	$(call stage,$(TIMED) $(OPENROAD) flow/finish.tcl,6_final)
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.def $(VIEWS) flow/gds.py

@@ -137,17 +137,20 @@ foreach gate $gates branch $branches {
 # The tool's trees below the gates had four to six levels of clkbuf_16
 # (run C2), 0.4 to 0.55 ns each at ss, and missed the insertion limit by
 # 1.75 ns. At ss a clkbuf_16 stage costs about 0.4 ns plus 1 ns per pF, so
-# each tree is built here with light stages: leaves drive up to 24 sinks
-# within 150 um, roots two fifths of the way from the driver to their part
+# each tree is built here with light stages: leaves drive up to 16 sinks
+# within 100 um, roots two fifths of the way from the driver to their part
 # of the region drive up to four leaves within 500 um, and where a driver
 # would see more than six roots, fanout buffers beside it drive up to eight
 # roots each. With the roots beside the driver, routed root nets of the
-# port FIFO's tree reached 0.96 ns of slew. Clusters are cut by recursive
-# bisection across the longer side, into parts of equal count where the
-# count binds.
+# port FIFO's tree reached 0.96 ns of slew. Leaves of 24 sinks within
+# 150 um gave 227 ps of slew at the sinks at tt once routed (run T1),
+# against sign-off's 150 ps; a clkbuf_16 gives 150 ps at tt into about
+# 0.13 pF, and 16 sinks within 100 um load it with about 0.09 pF. Clusters
+# are cut by recursive bisection across the longer side, into parts of
+# equal count where the count binds.
 set tree_buffer  sky130_fd_sc_hd__clkbuf_16
-set leaf_size    24
-set leaf_span    150.0
+set leaf_size    16
+set leaf_span    100.0
 set root_fanout  4
 set root_span    500.0
 set root_share   0.4
@@ -272,7 +275,10 @@ $root setLocation [[$port getBBox] xMin] [expr {[[$port getBBox] yMin] - round(2
 $root setPlacementStatus FIRM
 lappend tree_cells $root
 
-configure_cts_characterization -max_slew 0.3 -max_cap 0.15
+# The characterization's slew is at ss, the first corner. Sign-off holds
+# sink pins to 150 ps at tt, about two thirds of the ss slew, so the tool's
+# trees are built to 0.2 ns at ss.
+configure_cts_characterization -max_slew 0.2 -max_cap 0.1
 clock_tree_synthesis -clk_nets [list [[[$root findITerm X] getNet] getName] [[[$block findBTerm mgmt_clk] getNet] getName]] \
     -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -sink_clustering_enable -dont_use_dummy_load -apply_ndr none
@@ -346,11 +352,11 @@ proc report_arrivals {groups} {
 # ----------------------------------------------------------------------------
 
 # Leaves whose sinks are clocked more than 0.45 ns before the latest core_clk
-# sink are slowed: a deficit above 0.3 ns takes a clkbuf_2 ahead of the
-# leaf, a smaller one a clkbuf_8 for the leaf. Smaller leaves broke the
-# 0.75 ns slew limit at their sinks. Nothing is made faster, so the latest
-# arrival stays where the trees put it.
-set leaf_sizes  {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8}
+# sink are slowed by a clkbuf_2 ahead of the leaf, about 0.2 ns at ss, one
+# more each round while they stay early. The leaves keep their clkbuf_16:
+# leaves sized down to clkbuf_8 broke sign-off's 150 ps sink slew at tt
+# (run T1). Nothing is made faster, so the latest arrival stays where the
+# trees put it.
 set delay_cell  sky130_fd_sc_hd__clkbuf_2
 set skew_target 0.45
 for {set round 1} {$round <= 12} {incr round} {
@@ -365,23 +371,18 @@ for {set round 1} {$round <= 12} {incr round} {
             continue
         }
         set leaf [$block findInst $name]
-        set size [lsearch $leaf_sizes [[$leaf getMaster] getName]]
-        if {$deficit > 0.3 || $size == [llength $leaf_sizes] - 1} {
-            set input [[$leaf findITerm A] getNet]
-            set delay [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] ${name}_delay$round]
-            $delay setLocation {*}[$leaf getLocation]
-            $delay setPlacementStatus PLACED
-            set net [odb::dbNet_create $block ${name}_delayed$round]
-            $net setSigType CLOCK
-            [$leaf findITerm A] disconnect
-            [$leaf findITerm A] connect $net
-            [$delay findITerm X] connect $net
-            [$delay findITerm A] connect $input
-            lappend tree_cells $delay
-        } else {
-            $leaf swapMaster [[ord::get_db] findMaster [lindex $leaf_sizes [expr {$size + 1}]]]
-        }
-        incr slowed
+        set input [[$leaf findITerm A] getNet]
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] ${name}_delay$round]
+        $delay setLocation {*}[$leaf getLocation]
+        $delay setPlacementStatus PLACED
+        set net [odb::dbNet_create $block ${name}_delayed$round]
+        $net setSigType CLOCK
+        [$leaf findITerm A] disconnect
+        [$leaf findITerm A] connect $net
+        [$delay findITerm X] connect $net
+        [$delay findITerm A] connect $input
+        lappend tree_cells $delay
+    incr slowed
     }
     puts [format "balance round %d: latest %.3f, %d leaves slowed" $round $latest $slowed]
     if {!$slowed} {

@@ -6,7 +6,7 @@ source flow/settings.tcl
 source flow/procedures.tcl
 set_thread_count $threads
 
-read_db $build/6_2_route.odb
+read_db $build/6_3_eco.odb
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -171,6 +171,26 @@ for {set k 1} {$k < [llength $rows]} {incr k} {
     soft_blockage [expr {$east_lx + $crossing_reach}] $ly $east_ux $uy
 }
 
+# Edge strips: between each column's outer macros and the north and south
+# edges the placer packed register file and packer logic beside the pins
+# there, and the routes around the macro corners overflowed (run G6: 119
+# of overflow left after fifty rounds, most of it in the north strip above
+# the west column). A partial blockage holds the cells there to a share of
+# the area, so that the strips keep tracks for the routes that pass. The
+# detailed placer takes a partial blockage for a full one, so they turn
+# soft once the cells are placed.
+set strip_blockages {}
+if {$edge_strip_density ne ""} {
+    foreach {lx ux} [list $west_lx $west_ux $east_lx $east_ux] {
+        foreach {ly uy} [list $core_ly [lindex $rows 0 0] [lindex $rows end 1] $core_uy] {
+            set blockage [odb::dbBlockage_create $block [expr {round($lx * $dbu)}] [expr {round($ly * $dbu)}] \
+                [expr {round($ux * $dbu)}] [expr {round($uy * $dbu)}]]
+            $blockage setMaxDensity $edge_strip_density
+            lappend strip_blockages $blockage
+        }
+    }
+}
+
 # Puts an instance on the row nearest to a point, on the site grid, with
 # the row's orientation, and fixes it there for global placement. Detailed
 # placement settles any overlap later.
@@ -280,6 +300,9 @@ for {set bit 143} {$bit >= 0} {incr bit -1} {
 # ----------------------------------------------------------------------------
 
 global_placement -density $place_density {*}$place_options
+foreach blockage $strip_blockages {
+    $blockage setSoft
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains

@@ -20,12 +20,16 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 # lists at most 10,000 markers of each type, so the count is taken from the
 # router's own log.
 proc route_detailed {} {
-    global build
+    global build min_signal_layer max_signal_layer
     utl::teeStringBegin
-    detailed_route -output_drc $build/reports/6_2_route_drc.rpt -drc_report_iter_step 10 -verbose 1
+    detailed_route -output_drc $build/reports/6_2_route_drc.rpt -drc_report_iter_step 10 \
+        -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
     set log [utl::teeStringEnd]
     set counts [regexp -all -inline {Number of violations = (\d+)} $log]
-    return [expr {[llength $counts] ? [lindex $counts end] : 0}]
+    if {![llength $counts]} {
+        error "the detailed router's log gives no count of violations"
+    }
+    return [lindex $counts end]
 }
 
 set violations [route_detailed]

@@ -81,6 +81,9 @@ set crossing_reach 150.0
 # One site of padding each side spreads the packer, whose routes overflowed
 # at 0.45 without it
 set place_options  {-pad_left 1 -pad_right 1}
+# Largest share of the edge strips beyond the outer macros that cells may
+# take, in percent; empty for no limit
+set edge_strip_density 25
 set trunk_buffer   sky130_fd_sc_hd__clkbuf_16
 set trunk_spacing  300.0
 set port_buffer    sky130_fd_sc_hd__buf_4

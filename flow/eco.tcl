@@ -1,0 +1,162 @@
+# ============================================================================
+# eco.tcl    timing and electrical repair of the routed spi4rx on extracted
+#            parasitics, with the changed nets routed again
+# ============================================================================
+
+source flow/settings.tcl
+source flow/procedures.tcl
+set_thread_count $threads
+
+read_db $build/6_2_route.odb
+set block [ord::get_db_block]
+
+set fast_lib $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+define_corners slow fast
+read_liberty -corner slow $slow_lib
+read_liberty -corner slow $sram_lib
+read_liberty -corner fast $fast_lib
+read_liberty -corner fast $sram_lib
+set_dont_use $dont_use
+
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock met3-$max_signal_layer
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+
+# The kit's extraction rules give one RC corner, read for both corners
+proc extract {name} {
+    global build platform
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/$name.spef
+    read_spef -corner slow $build/$name.spef
+    read_spef -corner fast $build/$name.spef
+}
+
+proc report_slack {label} {
+    global build
+    set report [open $build/reports/6_3_eco.txt a]
+    foreach corner {slow fast} {
+        puts $report [format "%-7s %-5s setup %8.3f ns  hold %8.3f ns  setup total %10.3f ns  hold total %10.3f ns" \
+            $label $corner [worst_slack -max -corner $corner] [worst_slack -min -corner $corner] \
+            [total_negative_slack -max -corner $corner] [total_negative_slack -min -corner $corner]]
+    }
+    close $report
+}
+
+file delete $build/reports/6_3_eco.txt
+extract 6_3_eco_before
+report_slack before
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Each cell's master, place and status before the repair, so that the cells
+# that it adds or resizes can be told apart
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+read_constraints constraints/func.sdc
+repair_timing -setup -setup_margin 0.0 -skip_buffering
+repair_timing -hold -hold_margin 0.02
+unset_case_analysis [get_ports scan_en]
+read_constraints constraints/shift.sdc
+repair_timing -hold -hold_margin 0.02
+read_constraints constraints/func.sdc
+
+# Only new and resized cells move in the legalization; the others are held
+# where they are routed, and get their status back afterwards.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED}} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+        $inst setPlacementStatus [lindex [dict get $before $name] 2]
+    }
+}
+check_placement -verbose
+global_connect
+check_supplies
+
+# Nets on any cell that is new, resized or moved lose their wires and are
+# routed again
+set nets [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental -congestion_report_file $build/reports/6_3_eco_congestion.rpt
+puts "eco: [llength $changed] cells added or resized, [dict size $nets] nets routed again"
+
+# ----------------------------------------------------------------------------
+# Detailed route of the changed nets, and antennas
+# ----------------------------------------------------------------------------
+
+proc route_detailed {} {
+    global build min_signal_layer max_signal_layer
+    utl::teeStringBegin
+    detailed_route -output_drc $build/reports/6_3_eco_drc.rpt -drc_report_iter_step 10 \
+        -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
+    set log [utl::teeStringEnd]
+    set counts [regexp -all -inline {Number of violations = (\d+)} $log]
+    if {![llength $counts]} {
+        error "the detailed router's log gives no count of violations"
+    }
+    return [lindex $counts end]
+}
+
+set violations [route_detailed]
+check_antennas
+for {set round 1} {$round <= 3 && [ant::antenna_violation_count] > 0} {incr round} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+    check_placement -verbose
+    global_connect
+    set violations [route_detailed]
+    check_antennas
+}
+set antennas [ant::antenna_violation_count]
+
+extract 6_3_eco_after
+report_slack after
+set report [open $build/reports/6_3_eco.txt a]
+puts $report [format "%-20s %d" cells_changed [llength $changed]]
+puts $report [format "%-20s %d" nets_rerouted [dict size $nets]]
+puts $report [format "%-20s %d" drc_violations $violations]
+puts $report [format "%-20s %d" antenna_violations $antennas]
+close $report
+
+write_db $build/6_3_eco.odb
