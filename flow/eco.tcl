@@ -127,10 +127,9 @@ puts "eco: [llength $changed] cells added or resized, [dict size $nets] nets rou
 # ----------------------------------------------------------------------------
 
 proc route_detailed {} {
-    global build min_signal_layer max_signal_layer
+    global build
     utl::teeStringBegin
-    detailed_route -output_drc $build/reports/6_3_eco_drc.rpt -drc_report_iter_step 10 \
-        -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
+    detailed_route -output_drc $build/reports/6_3_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
     set log [utl::teeStringEnd]
     set counts [regexp -all -inline {Number of violations = (\d+)} $log]
     if {![llength $counts]} {

@@ -16,14 +16,14 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 # Detailed route
 # ----------------------------------------------------------------------------
 
-# Runs the router and returns its last count of violations. The report file
+# Runs the router, held to met1 to met4 by set_routing_layers, and returns
+# its last count of violations. The report file
 # lists at most 10,000 markers of each type, so the count is taken from the
 # router's own log.
 proc route_detailed {} {
-    global build min_signal_layer max_signal_layer
+    global build
     utl::teeStringBegin
-    detailed_route -output_drc $build/reports/6_2_route_drc.rpt -drc_report_iter_step 10 \
-        -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
+    detailed_route -output_drc $build/reports/6_2_route_drc.rpt -drc_report_iter_step 10 -verbose 1
     set log [utl::teeStringEnd]
     set counts [regexp -all -inline {Number of violations = (\d+)} $log]
     if {![llength $counts]} {
