@@ -84,7 +84,7 @@ $(BUILD)/reports/routed.png: $(BUILD)/6_final.gds flow/picture_routed.py
 
 cts:       $(BUILD)/reports/5_cts_timing_func.txt $(BUILD)/reports/5_cts_timing_shift.txt
 
-$(BUILD)/5_cts.odb: $(BUILD)/4_place.odb flow/cts.tcl $(SDC) flow/settings.tcl flow/procedures.tcl
+$(BUILD)/5_cts.odb: $(BUILD)/4_place.odb flow/cts.tcl flow/clock_balance.tcl $(SDC) flow/settings.tcl flow/procedures.tcl
 	$(call stage,$(OPENROAD) flow/cts.tcl,5_cts)
 
 $(BUILD)/reports/5_cts_timing_%.txt: $(BUILD)/5_cts.odb flow/report_cts.tcl $(SDC) flow/settings.tcl flow/procedures.tcl
@@ -103,7 +103,7 @@ eco:       $(BUILD)/6_3_eco.odb
 finish:    $(BUILD)/6_final.odb
 gds:       $(BUILD)/6_final.gds
 
-$(BUILD)/6_1_grt.odb: $(BUILD)/5_cts.odb flow/global_route.tcl $(SDC) flow/settings.tcl flow/procedures.tcl
+$(BUILD)/6_1_grt.odb: $(BUILD)/5_cts.odb flow/global_route.tcl flow/clock_balance.tcl $(SDC) flow/settings.tcl flow/procedures.tcl
 	$(call stage,$(TIMED) $(OPENROAD) flow/global_route.tcl,6_1_grt)
 	@cat $(BUILD)/reports/6_1_grt.txt
 
@@ -112,7 +112,7 @@ $(BUILD)/6_2_route.odb: $(BUILD)/6_1_grt.odb flow/route.tcl flow/settings.tcl fl
 	@cat $(BUILD)/reports/6_2_route.txt
 
 # Repair on extracted parasitics, with the changed nets routed again
-$(BUILD)/6_3_eco.odb: $(BUILD)/6_2_route.odb flow/eco.tcl $(SDC) flow/settings.tcl flow/procedures.tcl
+$(BUILD)/6_3_eco.odb: $(BUILD)/6_2_route.odb flow/eco.tcl flow/clock_balance.tcl $(SDC) flow/settings.tcl flow/procedures.tcl
 	$(call stage,$(TIMED) $(OPENROAD) flow/eco.tcl,6_3_eco)
 	@cat $(BUILD)/reports/6_3_eco.txt
 

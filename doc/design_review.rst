@@ -210,3 +210,49 @@ The review found no fault in the sink query (every clock pin of the four
 clocks reached, no net left undriven), in the placement of tree cells
 against the macros, in gate enable setup at every corner, or in the gates'
 behaviour in test mode.
+
+6. Review of the routing changes
+================================
+
+Three changes were reviewed on the databases of run G7 (plan sections 3.2
+and 6.2): leaves of 16 sinks within 100 um balanced only by delay cells,
+partial blockages over the edge strips during global placement, and the
+ECO stage on extracted parasitics. The review read the scripts and ran
+parts of them on copies of G7's databases, with placement and global-route
+parasitics. It ran no detailed route and no extraction. The findings are
+given in the following table.
+
+==== ======== ================================================ ============================================== ===================================
+ID   Severity Failing case                                     Fix                                            Covered by
+==== ======== ================================================ ============================================== ===================================
+U1   high     The ECO stage routed again only the nets of new, Each net's pins are listed before the repair,  ECO stage log (nets routed again);
+              resized or moved cells. Pin swaps and a clone    and every net whose list differs afterwards    sign-off routing and lvs on the
+              left 21 rewired nets off the list on a copy of   is routed again too                            final layout
+              G7's database, so their old wires would stay
+U2   medium   The edge strips' blockages kept their density    The final stage clears the density of every    read_def of the final DEF
+              once soft, and OpenROAD's DEF reader refused the soft blockage before the DEF is written        (DEFPARS-6543 gone on run G7's
+              placed DEF (DEFPARS-6543)                                                                       placed DEF with the fix)
+U3   medium   The ECO repairs on extracted parasitics, so the  Open. The stage extracts again after the route sign-off slack and electrical on
+              nets that it adds are timed with wire load       and reports the slack, and sign-off judges     the final layout
+              models (EST-0027), 23 slew and 16 hold buffers   the result
+              on the copy
+U4   medium   Branch nets from the centre to cg_lookup and     Open. Sign-off's 150 ps limit counts register  make check-clock-slew (0.75 ns at
+              cg_pack give the gates' clock pins 233 and 197   and macro clock pins, which pass with 118 ps   every clock pin)
+              ps of slew at tt                                 at worst with global-route parasitics
+U5   medium   With global-route parasitics the latest sink is  The global-route stage balances the leaves     make check-clocks on the final
+              at 3.598 ns and the skew 0.619 ns at ss, with    again with its parasitics, to 0.40 ns          database; insertion stays open
+              362 leaves more than 0.45 ns early; insertion
+              is 3.557 ns after the tree
+U6   low      repair_antennas left 177 tree cells PLACED, so   Tree cells are set FIRM again after every      check_placement in each stage
+              a later legalization could move them             legalization and antenna repair
+U7   low      With nothing changed the ECO stage would still   The detailed route is skipped when no net      ECO stage log
+              run a whole detailed route                       needs routing again
+U8   low      Two overflow figures were given for run G6's     The plan names the run of each figure          plan section 6.2
+              route
+==== ======== ================================================ ============================================== ===================================
+
+The review found no fault in the sinks' slew at tt (118 ps at worst with
+global-route parasitics, none over 130 ps), in the sink query, in the
+balancing's effect on the latest sink, in the delay cells' placement and
+status after the tree stage, in the legality of the edge strips, or in the
+ECO stage's commands, modes and status restoration.

@@ -207,19 +207,24 @@ built by script in three light stages, each of clkbuf_16:
 =========== ================================================================================
 Stage       Placement and load
 =========== ================================================================================
-Leaf        at the centroid of up to 24 sinks within 150 um
+Leaf        at the centroid of up to 16 sinks within 100 um
 Root        beside the gate, driving up to four leaves within 500 um
 Fanout      beside the gate, driving up to eight roots, where a gate would see more than six
 =========== ================================================================================
 
 Clusters are cut by recursive bisection across the longer side. The ungated
 groups get the same tree from their branch buffer. A leaf whose sinks are
-clocked more than 0.45 ns before the latest core_clk sink is then slowed, by
-a smaller clkbuf or a clkbuf_2 ahead of it, so that every group ends within
-the skew target without delaying the latest sink. spi_rx_clk enters at the
+clocked more than 0.45 ns before the latest core_clk sink is then slowed by a
+clkbuf_2 ahead of it, one more in each round while it stays early, so that
+every group ends within the skew target without delaying the latest sink.
+The leaves keep their clkbuf_16, because sign-off holds every clock sink pin
+to 150 ps of slew at tt_025C_1v80. A clkbuf_16 reaches that slew at about
+0.13 pF, and 16 sinks within 100 um load it with about 0.09 pF. Leaves of 24
+sinks within 150 um, some sized down by the balancing, gave 227 ps once
+routed. spi_rx_clk enters at the
 north edge above the west strip and gets the same tree from its port.
 mgmt_clk enters beside the register port and line_clk beside pt_in, and the
-tool builds their trees. Each of spi_rx_clk and line_clk must have insertion
+tool builds their trees to 0.2 ns of slew at ss. Each of spi_rx_clk and line_clk must have insertion
 of at most 3.0 ns and skew of at most 0.6 ns.
 
 The clock tree of run C5 (before routing, with placement parasitics)
@@ -336,6 +341,14 @@ beside the middle macros. With cells in those channels the first global
 route overflowed by 79,000 and spilled routes over the macros; with the
 whole centre channel blocked the port FIFO metadata moved east and the
 packer to metadata paths missed setup by 2.4 ns.
+
+The edge strips between each column's outer macros and the north and south
+edges carry the routes from the pins there around the macro corners. During
+global placement a partial blockage holds the cells in each strip to 25% of
+its area. Without it the register file and packer logic packed the strip
+above the west column to 31%, and the global route of run G7a kept an
+overflow of 224 after fifty rounds. With it the route of run G7 was free of
+overflow after sixteen.
 
 The PHY bus (phy_dat, then phy_ctl) is on the west edge in the PHY's bit order,
 with stat_fifo. The egress stream is on the east edge. Clocks, resets, the

@@ -287,112 +287,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Arrivals
-# ----------------------------------------------------------------------------
-
-# Regional gate behind a clock net, or "ungated"
-proc clock_group {net} {
-    while {1} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return ungated
-        }
-        set inst [$driver getInst]
-        if {[[$inst getMaster] getName] eq $::clock_gate} {
-            return [lindex [split [$inst getName] .] 0]
-        }
-        set net [[$inst findITerm A] getNet]
-    }
-}
-
-# core_clk sink arrivals at ss, by group and by leaf buffer
-proc sink_arrivals {} {
-    global block
-    set groups [dict create]
-    set leaves [dict create]
-    foreach inst [$block getInsts] {
-        foreach iterm [$inst getITerms] {
-            set pin [[$iterm getMTerm] getName]
-            set net [$iterm getNet]
-            if {$net eq "NULL" || ![$iterm isInputSignal]} {
-                continue
-            }
-            if {!($pin in {clk0 clk1} || ($pin eq "CLK" && [$inst findITerm Q] ne "NULL"))} {
-                continue
-            }
-            set clock [clock_root $net]
-            set group [expr {$clock eq "core_clk" ? [clock_group $net] : $clock}]
-            set time [get_property [sta::find_pin "[$inst getName]/$pin"] arrival_max_rise]
-            dict lappend groups $group $time
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL"} {
-                error "[$net getName] at [$inst getName]/$pin has no driver"
-            }
-            if {$clock eq "core_clk"} {
-                dict lappend leaves [[$driver getInst] getName] $time
-            }
-        }
-    }
-    return [list $groups $leaves]
-}
-
-proc report_arrivals {groups} {
-    foreach gate $::gates {
-        puts [format "arrival %-10s clock pin %.3f" $gate [get_property [get_pins $gate.gate/CLK] arrival_max_rise]]
-    }
-    dict for {group times} $groups {
-        set times [lsort -real $times]
-        puts [format "arrival %-10s %5d sinks  %.3f to %.3f, median %.3f" $group [llength $times] \
-            [lindex $times 0] [lindex $times end] [lindex $times [expr {[llength $times] / 2}]]]
-    }
-}
-
-# ----------------------------------------------------------------------------
 # Balancing
 # ----------------------------------------------------------------------------
 
-# Leaves whose sinks are clocked more than 0.45 ns before the latest core_clk
-# sink are slowed by a clkbuf_2 ahead of the leaf, about 0.2 ns at ss, one
-# more each round while they stay early. The leaves keep their clkbuf_16:
-# leaves sized down to clkbuf_8 broke sign-off's 150 ps sink slew at tt
-# (run T1). Nothing is made faster, so the latest arrival stays where the
-# trees put it.
-set delay_cell  sky130_fd_sc_hd__clkbuf_2
-set skew_target 0.45
-for {set round 1} {$round <= 12} {incr round} {
-    lassign [sink_arrivals] groups leaves
-    set latest [tcl::mathfunc::max {*}[concat {*}[dict values [dict filter $groups script {group times} {
-        expr {$group ni {spi_rx_clk line_clk mgmt_clk}}}]]]]
-    set floor [expr {$latest - $skew_target}]
-    set slowed 0
-    dict for {name times} $leaves {
-        set deficit [expr {$floor - [tcl::mathfunc::min {*}$times]}]
-        if {$deficit <= 0 || ![string match *_leaf_* $name]} {
-            continue
-        }
-        set leaf [$block findInst $name]
-        set input [[$leaf findITerm A] getNet]
-        set delay [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] ${name}_delay$round]
-        $delay setLocation {*}[$leaf getLocation]
-        $delay setPlacementStatus PLACED
-        set net [odb::dbNet_create $block ${name}_delayed$round]
-        $net setSigType CLOCK
-        [$leaf findITerm A] disconnect
-        [$leaf findITerm A] connect $net
-        [$delay findITerm X] connect $net
-        [$delay findITerm A] connect $input
-        lappend tree_cells $delay
-    incr slowed
-    }
-    puts [format "balance round %d: latest %.3f, %d leaves slowed" $round $latest $slowed]
-    if {!$slowed} {
-        break
-    }
-    estimate_parasitics -placement
-}
-if {$slowed} {
-    utl::warn CTS 901 "balancing ended with $slowed leaves still early after [expr {$round - 1}] rounds"
-}
+source flow/clock_balance.tcl
+lappend tree_cells {*}[balance_leaves 0.45 delay {estimate_parasitics -placement}]
 report_arrivals [lindex [sink_arrivals] 0]
 
 # ----------------------------------------------------------------------------

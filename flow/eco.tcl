@@ -5,6 +5,7 @@
 
 source flow/settings.tcl
 source flow/procedures.tcl
+source flow/clock_balance.tcl
 set_thread_count $threads
 
 read_db $build/6_2_route.odb
@@ -58,11 +59,26 @@ report_slack before
 # Repair
 # ----------------------------------------------------------------------------
 
-# Each cell's master, place and status before the repair, so that the cells
-# that it adds or resizes can be told apart
+# Each cell's master, place and status, and each net's pins, before the
+# repair. Pin swaps, clones and removed buffers rewire nets without moving a
+# cell, so a net whose pins differ afterwards is routed again too.
+proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    return [lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]]
+}
+
+proc signal_nets {} {
+    return [lsearch -all -inline -not -regexp [lmap net [[ord::get_db_block] getNets] \
+        {expr {[$net getSigType] in {POWER GROUND} ? "" : $net}}] {^$}]
+}
+
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+set pins_before [dict create]
+foreach net [signal_nets] {
+    dict set pins_before [$net getName] [net_pins $net]
 }
 
 global_route -start_incremental
@@ -94,13 +110,20 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus [lindex [dict get $before $name] 2]
     }
 }
+firm_clock_cells
 check_placement -verbose
 global_connect
 check_supplies
 
-# Nets on any cell that is new, resized or moved lose their wires and are
-# routed again
+# Nets on any cell that is new, resized or moved, and nets whose pins
+# changed, lose their wires and are routed again
 set nets [dict create]
+foreach net [signal_nets] {
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set nets $name $net
+    }
+}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [lrange [dict get $before $name] 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
@@ -138,10 +161,17 @@ proc route_detailed {} {
     return [lindex $counts end]
 }
 
-set violations [route_detailed]
+# With nothing to route again the detailed route is left as it is, with
+# the route stage's count of violations
+if {[dict size $nets]} {
+    set violations [route_detailed]
+} elseif {![regexp -line {^drc_violations\s+(\d+)$} [read [open $build/reports/6_2_route.txt]] -> violations]} {
+    error "$build/reports/6_2_route.txt gives no count of violations"
+}
 check_antennas
 for {set round 1} {$round <= 3 && [ant::antenna_violation_count] > 0} {incr round} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+    firm_clock_cells
     check_placement -verbose
     global_connect
     set violations [route_detailed]

@@ -36,6 +36,14 @@ report_design_area
 # Database, DEF and netlists
 # ----------------------------------------------------------------------------
 
+# The edge strips' partial blockages served global placement only, and a
+# soft blockage with a density is a DEF that OpenROAD's own reader refuses
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage isSoft]} {
+        $blockage setMaxDensity 0
+    }
+}
+
 write_db  $build/6_final.odb
 write_def $build/6_final.def
 

@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/procedures.tcl
+source flow/clock_balance.tcl
 set_thread_count $threads
 
 read_db $build/5_cts.odb
@@ -17,6 +18,8 @@ source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
+set_placement_padding -masters $tie_cell -left 1 -right 1
+set gates {cg_pack cg_fifo cg_egress cg_lookup cg_stats}
 
 # ----------------------------------------------------------------------------
 # Layers
@@ -89,19 +92,47 @@ unset_case_analysis [get_ports scan_en]
 read_constraints constraints/shift.sdc
 repair_timing -hold -hold_margin 0.05
 read_constraints constraints/func.sdc
-set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
+firm_clock_cells
 check_placement -verbose
 global_connect
 global_route -end_incremental -congestion_report_file $build/reports/6_1_grt_incremental_congestion.rpt
 
 # ----------------------------------------------------------------------------
+# Balancing with global-route parasitics
+# ----------------------------------------------------------------------------
+
+# The routes moved the clock arrivals: with global-route parasitics the
+# core_clk skew of run G7 was 0.619 ns, with 362 leaves more than 0.45 ns
+# early. The leaves are balanced again, to 0.40 ns for the margin that
+# extraction takes, and each round's delay cells are legalized and routed
+# before the arrivals are read again. The balancing follows the repair,
+# since repair_design stopped with EST-0104 on the nets that it had added;
+# the hold that the later capture clocks take is repaired by the ECO stage.
+proc route_delays {} {
+    detailed_placement
+    firm_clock_cells
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+}
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+set delays [balance_leaves 0.40 route_delay route_delays]
+detailed_placement
+firm_clock_cells
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_arrivals [lindex [sink_arrivals] 0]
+
+# ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
 
-# Diodes go in with a legalization, so the tie cells get their padding first.
-set_placement_padding -masters $tie_cell -left 1 -right 1
+# Diodes go in with a legalization, which keeps the tie cells' padding
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+firm_clock_cells
 check_placement -verbose
 global_connect
 check_supplies
