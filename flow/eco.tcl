@@ -30,12 +30,14 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 # Extraction
 # ----------------------------------------------------------------------------
 
-# The kit's extraction rules give one RC corner, read for both corners
-proc extract {name} {
-    global build platform
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $build/$name.spef
+# The kit's extraction rules give one RC corner, read for both corners.
+# Extraction runs in a session of its own: in this one, OpenRCX reorders the
+# wires, and the detailed router then stopped on a wire that it could not
+# read (DRT-1010).
+proc extract {db name} {
+    global build
+    exec env DESIGN_DB=$db SPEF=$build/$name.spef openroad -exit -no_init flow/extract.tcl \
+        > $build/logs/6_3_$name.log 2>@1
     read_spef -corner slow $build/$name.spef
     read_spef -corner fast $build/$name.spef
 }
@@ -52,7 +54,7 @@ proc report_slack {label} {
 }
 
 file delete $build/reports/6_3_eco.txt
-extract 6_3_eco_before
+extract $build/6_2_route.odb eco_before
 report_slack before
 
 # ----------------------------------------------------------------------------
@@ -179,7 +181,8 @@ for {set round 1} {$round <= 3 && [ant::antenna_violation_count] > 0} {incr roun
 }
 set antennas [ant::antenna_violation_count]
 
-extract 6_3_eco_after
+write_db $build/6_3_eco.odb
+extract $build/6_3_eco.odb eco_after
 report_slack after
 set report [open $build/reports/6_3_eco.txt a]
 puts $report [format "%-20s %d" cells_changed [llength $changed]]
@@ -187,5 +190,3 @@ puts $report [format "%-20s %d" nets_rerouted [dict size $nets]]
 puts $report [format "%-20s %d" drc_violations $violations]
 puts $report [format "%-20s %d" antenna_violations $antennas]
 close $report
-
-write_db $build/6_3_eco.odb
