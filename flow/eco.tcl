@@ -63,7 +63,7 @@ report_slack before
 
 # Each cell's master, place and status, and each net's pins, before the
 # repair. Pin swaps, clones and removed buffers rewire nets without moving a
-# cell, so a net whose pins differ afterwards is routed again too.
+# cell, so a net whose pins differ afterwards counts as changed too.
 proc net_pins {net} {
     set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
     return [lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]]
@@ -83,7 +83,6 @@ foreach net [signal_nets] {
     dict set pins_before [$net getName] [net_pins $net]
 }
 
-global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
 read_constraints constraints/func.sdc
@@ -118,7 +117,7 @@ global_connect
 check_supplies
 
 # Nets on any cell that is new, resized or moved, and nets whose pins
-# changed, lose their wires and are routed again
+# changed, need new routes
 set nets [dict create]
 foreach net [signal_nets] {
     set name [$net getName]
@@ -138,19 +137,16 @@ foreach inst [$block getInsts] {
         }
     }
 }
-dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-global_route -end_incremental -congestion_report_file $build/reports/6_3_eco_congestion.rpt
-puts "eco: [llength $changed] cells added or resized, [dict size $nets] nets routed again"
+puts "eco: [llength $changed] cells added or resized, [dict size $nets] nets changed"
 
 # ----------------------------------------------------------------------------
-# Detailed route of the changed nets, and antennas
+# Routes
 # ----------------------------------------------------------------------------
 
+# A detailed route of only the changed nets stopped with DRT-1231 on a pin
+# of an untouched flop beside the new cells (run R1). So every signal wire
+# is removed, and the design is routed again from a new global route, with
+# the global-route stage's layer adjustments.
 proc route_detailed {} {
     global build
     utl::teeStringBegin
@@ -163,8 +159,22 @@ proc route_detailed {} {
     return [lindex $counts end]
 }
 
-# With nothing to route again the detailed route is left as it is, with
-# the route stage's count of violations
+if {[dict size $nets]} {
+    foreach net [signal_nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    foreach {layer adjustment} {met1 0.35 met2 0.25 met3 0.10 met4 0.10} {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    pin_access
+    global_route -congestion_report_file $build/reports/6_3_eco_congestion.rpt
+}
+
+# With nothing changed the detailed route is left as it is, with the route
+# stage's count of violations
 if {[dict size $nets]} {
     set violations [route_detailed]
 } elseif {![regexp -line {^drc_violations\s+(\d+)$} [read [open $build/reports/6_2_route.txt]] -> violations]} {
@@ -186,7 +196,7 @@ extract $build/6_3_eco.odb eco_after
 report_slack after
 set report [open $build/reports/6_3_eco.txt a]
 puts $report [format "%-20s %d" cells_changed [llength $changed]]
-puts $report [format "%-20s %d" nets_rerouted [dict size $nets]]
+puts $report [format "%-20s %d" nets_changed [dict size $nets]]
 puts $report [format "%-20s %d" drc_violations $violations]
 puts $report [format "%-20s %d" antenna_violations $antennas]
 close $report
