@@ -211,6 +211,13 @@ clocks reached, no net left undriven), in the placement of tree cells
 against the macros, in gate enable setup at every corner, or in the gates'
 behaviour in test mode.
 
+On the routed layout of run R2, timed on the sign-off run's parasitics,
+T2 stays open: core_clk insertion is 3.788 ns and skew 0.655 ns at ss, with
+the gates' clock pins at 1.095 to 1.200 ns. T3 is open by one pin: the
+worst slew in the core_clk tree is 0.754 ns at ss, at a root input of the
+ungated tree. T4 is open as the slack row of the pending list (hold
+-0.026 ns at ss on an SRAM data input).
+
 6. Review of the routing changes
 ================================
 

@@ -221,26 +221,29 @@ The leaves keep their clkbuf_16, because sign-off holds every clock sink pin
 to 150 ps of slew at tt_025C_1v80. A clkbuf_16 reaches that slew at about
 0.13 pF, and 16 sinks within 100 um load it with about 0.09 pF. Leaves of 24
 sinks within 150 um, some sized down by the balancing, gave 227 ps once
-routed. spi_rx_clk enters at the
+routed. After global routing the leaves are balanced again in the same way
+with global-route parasitics, to 0.40 ns. spi_rx_clk enters at the
 north edge above the west strip and gets the same tree from its port.
 mgmt_clk enters beside the register port and line_clk beside pt_in, and the
 tool builds their trees to 0.2 ns of slew at ss. Each of spi_rx_clk and line_clk must have insertion
 of at most 3.0 ns and skew of at most 0.6 ns.
 
-The clock tree of run C5 (before routing, with placement parasitics)
-placed the gate clock pins at the latencies given in the following table,
-in ns after the core_clk port. Its core_clk insertion is 3.459 ns and its
-skew 0.455 ns at ss. A global route adds load to the long branch and root
-nets, so the routed figures will be higher (design review row T2).
+The routed layout of run R2, timed on the sign-off run's extracted
+parasitics, placed the gate clock pins at the latencies given in the
+following table, in ns after the core_clk port. Its core_clk insertion and
+skew are 3.788 and 0.655 ns at ss, 2.119 and 0.361 ns at tt, and 1.380 and
+0.210 ns at ff, so insertion and skew at ss miss their targets by 0.288
+and 0.055 ns. Before routing, with placement parasitics, the same tree
+(run C6) gave 3.547 and 0.451 ns at ss.
 
 =========== =============== =============== ===============
 Gate        ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
 =========== =============== =============== ===============
-cg_pack     1.196           0.757           0.562
-cg_fifo     1.088           0.677           0.494
-cg_egress   1.170           0.737           0.545
-cg_lookup   1.200           0.760           0.565
-cg_stats    1.281           0.823           0.620
+cg_pack     1.190           0.698           0.468
+cg_fifo     1.127           0.658           0.438
+cg_egress   1.095           0.638           0.426
+cg_lookup   1.200           0.703           0.473
+cg_stats    1.140           0.666           0.446
 =========== =============== =============== ===============
 
 4. Crossings

@@ -10,8 +10,8 @@ Flow runs
 Each run of the flow that decided something is listed in the following table,
 with a record of its own where one was written. Timing is at ss_100C_1v60
 with 5% derates, the setup uncertainty and ideal clocks before the clock
-tree stage, and propagated clocks in the clock tree runs (C1 to C3). Overflow and DRC counts need global and detailed
-routing, which no run has reached yet.
+tree stage, and propagated clocks from the clock tree runs on. Overflow
+needs a global route and DRC a detailed route.
 
 ===== ========= ============= ============ ============ =========== ========== ======= ============ ========================
 Run   Commit    Stage reached core_clk WNS core_clk TNS Worst hold  Overflow   DRC     Area (um2)   Record
@@ -31,6 +31,13 @@ C5    7a4e833   clock tree    +0.052 ns    0.000 ns     +0.053 ns   (see P4)   (
 G5    7a4e833   global route  -4.19 ns     -293.07 ns   -0.33 ns    1,083      (none)  (see C5)     P4, C5 record
 G6    51044a3   global route  (not timed)  (not timed)  (not timed) 119        (none)  (see C5)     (run table only)
 T1    3f27083   sign-off      -5.886 ns    -3242 ns     -0.654 ns   6,408      26,163  969,590      T1 record
+G7a   (none)    global route  (not timed)  (not timed)  (not timed) 224        (none)  (see R1)     G7 to R2 record
+C6    9593d8c   clock tree    +0.054 ns    0.000 ns     +0.051 ns   (see G7)   (none)  (see R1)     G7 to R2 record
+C6b   (none)    clock tree    (not timed)  (not timed)  (not timed) (no route) (none)  (see R1)     G7 to R2 record
+G7    9593d8c   global route  -0.03 ns     -0.05 ns     +0.26 ns    0          (none)  (see R1)     G7 to R2 record
+G8    40d2646   global route  -0.21 ns     -0.49 ns     +0.33 ns    0          (none)  (see R1)     G7 to R2 record
+R1    3c103bb   sign-off      -0.479 ns    -6.937 ns    -0.050 ns   0          0       2,763,209    G7 to R2 record
+R2    f3d9a8f   sign-off      -0.509 ns    -6.015 ns    -0.026 ns   0          0       1,006,580    G7 to R2 record
 ===== ========= ============= ============ ============ =========== ========== ======= ============ ========================
 
 The area of S0 is the synthesized cell area; that of P1 is the placed design
@@ -52,3 +59,18 @@ held back on met1 and met2 (0.35 and 0.25 in place of 0.45 and 0.35),
 after fifty rounds, timed by no repair or report of its own. P4's
 overflow and placed timing come from a trial build of the same placement
 script, whose design area equals the main build's.
+
+G7 holds the edge strips beyond the outer macros to 25% of cells during
+global placement, and G7a is the same chain without that. C6 is G7's clock
+tree with leaves of 16 sinks, timed at ss after its repair (hold at ff),
+and C6b a variant of its fanout stage that was not taken. G7 and G8 are
+timed at the end of the global-route stage, after its repair, with
+global-route parasitics at ss (hold at ss too); G8 adds the balancing on
+those parasitics. R1 is `make signoff` from a clean checkout, judged on its
+detailed route before the ECO stage, with the sign-off command's figures
+(hold at tt, area the design area with the macros). G7a, C6b, G7 and G8
+ran in build folders of their own at four or six threads, and G7 and G8
+gave the same figures again at eight threads inside R1 and R2. C6's
+figures come from R1's clock tree stage. R2 is `make signoff` from a clean
+checkout with the ECO stage, recorded in runs/signoff.csv; its hold figure
+is at ss, its worst corner, and its area the cell area.
