@@ -124,5 +124,7 @@ The causes of what stays open, as far as they were read:
   fanout nets of up to 0.33 pF (C6), and routing added 0.24 ns at ss. No
   change to the tree was tried after R2.
 
-Not run on R2: the hand-off views were written afterwards from its final
-database and were not read back.
+The hand-off views were written afterwards from R2's final database with
+`make views-out`, one session a corner for the Liberty models. OpenROAD
+read the abstract (2,869 x 1,913 um, 688 pins) and the three models back.
+No parent design has timed them.

@@ -81,11 +81,15 @@ already flat and no separate flat-timing script is needed.
   spi_rx_clk skew 0.619 ns (design review rows T2 and U5). Before routing
   the tree gave 3.547 ns (run C6). No tree change was tried after R2.
 - The hand-off views (`make views-out`) were written from R2's final
-  database after the run and were not read back. The SDC copies source the
+  database after the run. OpenROAD read them back (an abstract of 2,869 x
+  1,913 um with 688 pins, three Liberty models), but no parent design has
+  timed them. The SDC copies source the
   sign-off command's port-budget file by its path on this machine, the
   Liberty models cover the functional mode only, the SRAM has a typical
   view only (derated for ss and ff), and the SPEF comes from the one
   corner of the platform's extraction rules.
+- The detailed-route procedure is written twice, in the route and ECO
+  stages.
 - The block is 1.66 times the planned cell count (record of run S0).
 
 ## Layout of the repository
