@@ -118,6 +118,21 @@ $(BUILD)/6_2_route.odb: $(BUILD)/6_1_grt.odb flow/route.tcl flow/antenna.tcl flo
 	$(call stage,$(TIMED) $(OPENROAD) flow/route.tcl,6_2_route)
 	@cat $(BUILD)/reports/6_2_route.txt
 
+# Two detailed routes of the global-route database, each stopped after
+# REPEAT_ITERATIONS iterations, and their comparison: violation counts by
+# iteration and the routed wires of every net. The thread count must be the
+# flow's own.
+REPEAT            := $(BUILD)/repeat
+REPEAT_ITERATIONS ?= 3
+.PHONY: route-repeat
+route-repeat: $(BUILD)/6_1_grt.odb flow/route_repeat.tcl flow/route_compare.py
+	@mkdir -p $(REPEAT)
+	for run in 1 2; do \
+	    DESIGN_DB=$(BUILD)/6_1_grt.odb REPEAT_OUT=$(REPEAT)/$$run ROUTE_ITERATIONS=$(REPEAT_ITERATIONS) \
+	        $(OPENROAD) flow/route_repeat.tcl > $(REPEAT)/route_$$run.log 2>&1 || exit 1; \
+	done
+	python3 flow/route_compare.py $(REPEAT)/1 $(REPEAT)/2 | tee $(REPEAT)/compare.txt
+
 # Repair on extracted parasitics, with the changed nets routed again, each
 # step in a process of its own
 ECO_FLOW := flow/eco_rounds.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_antenna.tcl flow/eco_nets.py \
