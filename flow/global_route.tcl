@@ -84,29 +84,41 @@ close $report
 # ----------------------------------------------------------------------------
 
 # Tree nets above the leaves that keep met1 or met2 beyond pin access, by
-# guide length
+# guide length, and the diodes on tree nets
 source flow/tree_layers.tcl
 set dbu [$block getDefUnits]
-set report [open $build/reports/6_1_grt_clock_layers.txt w]
-set low_nets   0
-set low_length 0.0
-foreach clock {core_clk spi_rx_clk} {
-    foreach item [tree_nets $block $clock] {
-        lassign $item net class
-        set lengths [guide_lengths $net]
-        set low [expr {[microns $lengths met1 $dbu] + [microns $lengths met2 $dbu]}]
-        if {$low > $access_per_pin * [lindex [pin_counts $net] 0]} {
-            puts $report [format "%-10s %-8s %-40s %8.1f %8.1f" $clock $class [$net getName] \
-                [microns $lengths met1 $dbu] [microns $lengths met2 $dbu]]
-            incr low_nets
-            set low_length [expr {$low_length + $low}]
+proc report_tree_layers {file title} {
+    global block dbu access_per_pin
+    set report [open $file w]
+    set low_nets    0
+    set low_length  0.0
+    set diode_nets  0
+    set tree_diodes 0
+    foreach clock {core_clk spi_rx_clk} {
+        foreach item [tree_nets $block $clock] {
+            lassign $item net class
+            set lengths [guide_lengths $net]
+            lassign [pin_counts $net] pins diodes
+            if {$diodes} {
+                incr diode_nets
+                incr tree_diodes $diodes
+            }
+            set low [expr {[microns $lengths met1 $dbu] + [microns $lengths met2 $dbu]}]
+            if {$low > $access_per_pin * $pins} {
+                puts $report [format "%-10s %-8s %-40s %3d %8.1f %8.1f" $clock $class [$net getName] \
+                    $diodes [microns $lengths met1 $dbu] [microns $lengths met2 $dbu]]
+                incr low_nets
+                set low_length [expr {$low_length + $low}]
+            }
         }
     }
+    close $report
+    set report [open $::build/reports/6_1_grt.txt a]
+    puts $report [format "clock tree on met1 and met2  %d nets, %.0f um, %s" $low_nets $low_length $title]
+    puts $report [format "diodes on tree nets          %d on %d nets, %s" $tree_diodes $diode_nets $title]
+    close $report
 }
-close $report
-set report [open $build/reports/6_1_grt.txt a]
-puts $report [format "clock tree on met1 and met2  %d nets, %.0f um" $low_nets $low_length]
-close $report
+report_tree_layers $build/reports/6_1_grt_clock_layers_first.txt "first route"
 
 # ----------------------------------------------------------------------------
 # Balancing with global-route parasitics
@@ -236,6 +248,73 @@ check_antennas
 if {[ant::antenna_violation_count] > 0} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30
 }
+
+# ----------------------------------------------------------------------------
+# Tree layers
+# ----------------------------------------------------------------------------
+
+# Each incremental route above assigns its rerouted tree nets after the
+# signals, and beside the SRAMs met3 and met4 are full by then. In run R6,
+# 57 tree nets kept 17.6 mm of met1 and met2 here, against 12 nets and
+# 5.8 mm after the first route, and 211 of them carried 865 diodes (up to
+# 23 on one root net, whose slew reached 1.07 ns). The tree nets lose their
+# diodes and the whole design is routed again clock-first, which gave 13
+# nets and 6.9 mm on R6's database (trial U1).
+report_tree_layers $build/reports/6_1_grt_clock_layers_repaired.txt "after repair"
+set tree {}
+foreach clock {core_clk spi_rx_clk} {
+    foreach item [tree_nets $block $clock] {
+        lappend tree [lindex $item 0]
+    }
+}
+proc remove_tree_diodes {nets} {
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] eq $::antenna_diode} {
+                odb::dbInst_destroy [$iterm getInst]
+            }
+        }
+    }
+}
+remove_tree_diodes $tree
+
+# The repair names its diodes by its own count, which is lower now than
+# the number taken, and it crashed on a name in use (trial U1)
+set kept 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $antenna_diode} {
+        $inst rename antenna_kept_[incr kept]
+    }
+}
+global_route -congestion_report_file $build/reports/6_1_grt_final_congestion.rpt \
+    -resistance_aware -critical_nets_percentage 0
+
+# A diode makes the router route its net again, after the signals, so a
+# tree net that got diodes here lost its upper layers once more (39 nets
+# and 12.9 mm, 925 diodes on 215 tree nets in trial U1). Jumpers keep the
+# net's route. Tree nets therefore take jumpers only, and keep the guides
+# that they have after them; the diodes that they still need go in after
+# the detailed route, which joins a diode where it stands.
+repair_antennas $antenna_diode -jumper_only -iterations 1 -ratio_margin 30
+set saved [dict create]
+foreach net $tree {
+    dict set saved $net [lmap guide [$net getGuides] {
+        list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+            [$guide isConnectedToTerm] [$guide isJumper]
+    }]
+}
+repair_antennas $antenna_diode -diode_only -iterations 5 -ratio_margin 30
+remove_tree_diodes $tree
+dict for {net guides} $saved {
+    $net clearGuides
+    foreach fields $guides {
+        lassign $fields layer via box congested connected jumper
+        set guide [odb::dbGuide_create $net $layer $via $box $congested]
+        $guide setIsConnectedToTerm $connected
+        $guide setIsJumper $jumper
+    }
+}
+report_tree_layers $build/reports/6_1_grt_clock_layers.txt final
 firm_clock_cells
 check_placement -verbose
 global_connect
