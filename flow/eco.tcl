@@ -296,6 +296,403 @@ proc legalize_changed {cells_before} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock nets
+# ----------------------------------------------------------------------------
+
+# Clock nets of every clock, by name
+proc clock_nets {} {
+    set nets [dict create]
+    foreach clock [all_clocks] {
+        foreach net [sta::find_clk_nets $clock] {
+            dict set nets [$net getName] $net
+        }
+    }
+    return $nets
+}
+
+proc plain {name} {
+    return [string map {\\ {}} $name]
+}
+
+# Clock nets with a slew or capacitance miss at any corner, in either mode,
+# with the worst figure of each
+proc clock_misses {} {
+    set misses [dict create]
+    foreach mode {func shift} {
+        if {$mode eq "shift"} {
+            unset_case_analysis [get_ports scan_en]
+        }
+        read_constraints constraints/$mode.sdc
+        set by_pin [dict create]
+        dict for {name net} [clock_nets] {
+            foreach iterm [$net getITerms] {
+                dict set by_pin [plain "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] $net
+            }
+        }
+        utl::teeStringBegin
+        report_check_types -max_slew -max_capacitance -violators -max_count 100000 -digits 3
+        set log [utl::teeStringEnd]
+        set kind slew
+        foreach line [split $log \n] {
+            if {[regexp {^max (slew|capacitance)} $line -> kind]} {
+                continue
+            }
+            if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)} $line -> pin limit value slack]} {
+                continue
+            }
+            set pin [plain $pin]
+            if {![dict exists $by_pin $pin]} {
+                continue
+            }
+            set net [dict get $by_pin $pin]
+            set name [$net getName]
+            if {![dict exists $misses $name] || [dict get $misses $name slack] > $slack} {
+                dict set misses $name [dict create net $net kind $kind pin $pin value $value limit $limit slack $slack mode $mode]
+            }
+        }
+    }
+    read_constraints constraints/func.sdc
+    return $misses
+}
+
+# Routed wire of a net as a graph of its vertices. A vertex that lies on a
+# segment splits it, so that T-junctions connect, and the vertices on one
+# pin connect through the pin's shapes, which the router uses as wire.
+proc wire_graph {net} {
+    set segments {}
+    set nodes [dict create]
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+        set point [$path cget -point]
+        set from [list [$point getX] [$point getY]]
+        dict set nodes $from 1
+        while {[$paths getNextShape $shape]} {
+            set point [$shape cget -point]
+            set to [list [$point getX] [$point getY]]
+            dict set nodes $to 1
+            if {$to ne $from} {
+                lappend segments [list $from $to]
+            }
+            set from $to
+        }
+    }
+    set edges [dict create]
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        set inside {}
+        foreach node [dict keys $nodes] {
+            lassign $node x y
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                lappend inside $node
+            }
+        }
+        foreach from $inside {
+            foreach to $inside {
+                if {$from ne $to} {
+                    set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+                    dict lappend edges $from [list $to $length]
+                }
+            }
+        }
+    }
+
+    foreach segment $segments {
+        lassign $segment from to
+        lassign $from x0 y0
+        lassign $to x1 y1
+        set on {}
+        foreach node [dict keys $nodes] {
+            lassign $node x y
+            if {($x0 == $x1 && $x == $x0 && $y >= min($y0, $y1) && $y <= max($y0, $y1)) ||
+                ($y0 == $y1 && $y == $y0 && $x >= min($x0, $x1) && $x <= max($x0, $x1))} {
+                lappend on [list [expr {abs($x - $x0) + abs($y - $y0)}] $node]
+            }
+        }
+        set previous {}
+        foreach item [lsort -real -index 0 $on] {
+            set node [lindex $item 1]
+            if {$previous ne "" && $previous ne $node} {
+                set length [expr {abs([lindex $node 0] - [lindex $previous 0]) + abs([lindex $node 1] - [lindex $previous 1])}]
+                dict lappend edges $previous [list $node $length]
+                dict lappend edges $node [list $previous $length]
+            }
+            set previous $node
+        }
+    }
+    return $edges
+}
+
+proc nearest_node {edges iterm} {
+    lassign [$iterm getAvgXY] - x y
+    set best {}
+    set best_distance inf
+    foreach node [dict keys $edges] {
+        set distance [expr {abs([lindex $node 0] - $x) + abs([lindex $node 1] - $y)}]
+        if {$distance < $best_distance} {
+            set best $node
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# Split point of a routed clock net, halfway along the path to its farthest
+# load, with the loads beyond it. Lengths in microns.
+proc split_point {net} {
+    set edges [wire_graph $net]
+    if {![dict size $edges]} {
+        return {}
+    }
+    set driver [$net getFirstOutput]
+    set source [nearest_node $edges $driver]
+    set distance [dict create $source 0]
+    set previous [dict create]
+    set queue [list $source]
+    while {[llength $queue]} {
+        set node [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach edge [dict get $edges $node] {
+            lassign $edge next length
+            set through [expr {[dict get $distance $node] + $length}]
+            if {![dict exists $distance $next] || $through < [dict get $distance $next]} {
+                dict set distance $next $through
+                dict set previous $next $node
+                lappend queue $next
+            }
+        }
+    }
+    set loads {}
+    set far {}
+    set far_distance -1
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver || [$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set node [nearest_node $edges $iterm]
+        if {![dict exists $distance $node]} {
+            continue
+        }
+        lappend loads [list $iterm $node]
+        if {[dict get $distance $node] > $far_distance} {
+            set far $node
+            set far_distance [dict get $distance $node]
+        }
+    }
+    set target [expr {$far_distance / 2.0}]
+    set node $far
+    while {[dict exists $previous $node] && [dict get $distance [dict get $previous $node]] > $target} {
+        set node [dict get $previous $node]
+    }
+    set before [dict get $previous $node]
+    set part [expr {($target - [dict get $distance $before]) / double([dict get $distance $node] - [dict get $distance $before])}]
+    lassign $before x0 y0
+    lassign $node x1 y1
+    set x [expr {round($x0 + ($x1 - $x0) * $part)}]
+    set y [expr {round($y0 + ($y1 - $y0) * $part)}]
+    set beyond {}
+    set downstream 0
+    foreach item $loads {
+        lassign $item iterm load
+        for {set step $load} {[dict exists $previous $step] && $step ne $node} {set step [dict get $previous $step]} {}
+        if {$step eq $node} {
+            lappend beyond $iterm
+            set downstream [expr {max($downstream, [dict get $distance $load] - $target)}]
+        }
+    }
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    return [dict create x $x y $y loads $beyond path [expr {$far_distance / double($micron)}] \
+        upstream [expr {$target / $micron}] downstream [expr {$downstream / double($micron)}]]
+}
+
+proc eco_report {line} {
+    global build
+    set channel [open $build/reports/6_3_eco.txt a]
+    puts $channel $line
+    close $channel
+}
+
+# Worst func slacks, and the core_clk insertion (latest sink arrival) and
+# skew as the timer reports them, by corner. The timer's skew spans its
+# early and late arrivals, so it reads larger than the spread of the
+# latest arrivals that the clock check holds, which is added at ss.
+proc clock_figures {} {
+    global corners
+    set result [dict create]
+    foreach corner $corners {
+        utl::teeStringBegin
+        report_clock_latency -clocks core_clk -scenes $corner -digits 3
+        set log [utl::teeStringEnd]
+        if {![regexp {rise -> rise.*?\n\s*([0-9.]+)\s+([0-9.]+) latency\n\s*([0-9.]+) skew} $log -> - insertion skew]} {
+            error "eco: no core_clk latency at $corner:\n$log"
+        }
+        dict set result $corner [dict create setup [worst_slack -max -corner $corner] hold [worst_slack -min -corner $corner] \
+            insertion $insertion skew $skew]
+    }
+    lassign [sink_arrivals] groups
+    set times [lsort -real [concat {*}[dict values [dict filter $groups script {group times} {
+        expr {$group ni {spi_rx_clk line_clk mgmt_clk}}}]]]]
+    dict set result spread [expr {[lindex $times end] - [lindex $times 0]}]
+    return $result
+}
+
+proc report_clock_figures {label stage figures} {
+    dict for {corner values} [dict remove $figures spread] {
+        dict with values {
+            eco_report [format "%-8s clock %-10s %-13s setup %8.3f ns  hold %8.3f ns  core_clk insertion %6.3f ns  skew %6.3f ns" \
+                $label $stage $corner $setup $hold $insertion $skew]
+        }
+    }
+    eco_report [format "%-8s clock %-10s core_clk spread of the latest sink arrivals at ss_100C_1v60 %.3f ns" \
+        $label $stage [dict get $figures spread]]
+}
+
+# Warnings of a clock repair, which stay in the report
+proc compare_clock_figures {label stage before after hold_after} {
+    set corner ss_100C_1v60
+    set early [dict get $before $corner insertion]
+    set late [dict get $after $corner insertion]
+    if {$late > $early} {
+        eco_report [format "%-8s clock %-10s WARNING core_clk insertion at %s later than before the round: %.3f ns, was %.3f ns" \
+            $label $stage $corner $late $early]
+    }
+    foreach mode {func shift} {
+        dict for {corner slacks} [dict get $hold_after $mode] {
+            set hold [lindex $slacks 1]
+            if {$hold < 0} {
+                eco_report [format "%-8s clock %-10s WARNING hold fails in %s at %s: %.3f ns" $label $stage $mode $corner $hold]
+            }
+        }
+    }
+}
+
+set clock_sizes {1 2 4 8 16}
+
+# A clock net that misses its slew or capacitance limit gets a larger
+# driver of the clkbuf family, or where the driver is already the largest,
+# a clkbuf_16 halfway along its routed path that drives the loads beyond.
+# Returns each split as its near net, far net and buffer. Every net that
+# it leaves is named in the report with the reason.
+proc repair_clock_misses {label misses} {
+    global clock_sizes clock_split_buffer clock_min_split round
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set splits {}
+    dict for {name miss} $misses {
+        set net [dict get $miss net]
+        set text [format "%-8s clock %s %s %.3f ns at %s (%s, limit %.3f)" $label $name [dict get $miss kind] \
+            [dict get $miss value] [dict get $miss pin] [dict get $miss mode] [dict get $miss limit]]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            eco_report "$text, not repaired: driven by a port"
+            continue
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sky130_fd_sc_hd__clkbuf_(\d+)$} $master -> size] && $size < [lindex $clock_sizes end]} {
+            set larger [lindex $clock_sizes [expr {[lsearch $clock_sizes $size] + 1}]]
+            set held [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$larger]
+            $inst setDoNotTouch $held
+            eco_report "$text, driver [$inst getName] resized from clkbuf_$size to clkbuf_$larger"
+            continue
+        }
+        if {[$net getWire] eq "NULL"} {
+            eco_report "$text, not repaired: $master drives it and it has no routed wire to split"
+            continue
+        }
+        set split [split_point $net]
+        if {![dict size $split] || ![llength [dict get $split loads]]} {
+            eco_report "$text, not repaired: no load found beyond the middle of its routed path"
+            continue
+        }
+        if {[dict get $split path] < $clock_min_split} {
+            eco_report [format "%s, not repaired: %s drives it over %.0f um only, too short to split" \
+                $text $master [dict get $split path]]
+            continue
+        }
+
+        # The buffer takes the driver's name, so that it is classed with it
+        set buffer_name [$inst getName]_split$round
+        set net_name ${buffer_name}_clk
+        if {[$block findInst $buffer_name] ne "NULL" || [$block findNet $net_name] ne "NULL"} {
+            eco_report "$text, not repaired: $buffer_name or $net_name exists already"
+            continue
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_split_buffer] $buffer_name]
+        set width [[$buffer getMaster] getWidth]
+        set height [[$buffer getMaster] getHeight]
+        $buffer setLocation [expr {[dict get $split x] - $width / 2}] [expr {[dict get $split y] - $height / 2}]
+        $buffer setPlacementStatus PLACED
+        set net_held [$net isDoNotTouch]
+        set far [odb::dbNet_create $block $net_name]
+        $far setSigType CLOCK
+        $far setDoNotTouch $net_held
+        $net setDoNotTouch 0
+        foreach iterm [dict get $split loads] {
+            set load [$iterm getInst]
+            set held [$load isDoNotTouch]
+            $load setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $far
+            $load setDoNotTouch $held
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $far
+        $net setDoNotTouch $net_held
+        foreach iterm [$buffer getITerms] {
+            switch [$iterm getSigType] {
+                POWER  { $iterm connect [$block findNet VDD] }
+                GROUND { $iterm connect [$block findNet VSS] }
+            }
+        }
+        $buffer setDoNotTouch 1
+        eco_report [format "%s, split by %s (%s) at %.1f %.1f um, %d loads beyond, routed path %.0f um, halves %.0f and %.0f um" \
+            $text $buffer_name [string map {sky130_fd_sc_hd__ {}} $clock_split_buffer] [expr {[dict get $split x] / double($micron)}] \
+            [expr {[dict get $split y] / double($micron)}] [llength [dict get $split loads]] [dict get $split path] \
+            [dict get $split upstream] [dict get $split downstream]]
+        lappend splits [list $net $far $buffer]
+    }
+    return $splits
+}
+
+# Slew of both halves of each split on a placement estimate with met1's
+# resistance and capacitance, the worst layer that the router can take
+proc check_splits_on_met1 {label splits} {
+    global corners rc_of_corner layer_rc
+    foreach corner $corners {
+        lassign [dict get $layer_rc [dict get $rc_of_corner $corner] layers met1] resistance capacitance
+        set_wire_rc -corner $corner -clock -resistance $resistance -capacitance $capacitance
+    }
+    estimate_parasitics -placement
+    foreach split $splits {
+        lassign $split near far buffer
+        set upstream 0
+        set downstream 0
+        foreach iterm [$near getITerms] {
+            if {[$iterm isInputSignal]} {
+                set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                set upstream [expr {max($upstream, [get_property $pin slew_max])}]
+            }
+        }
+        foreach iterm [$far getITerms] {
+            if {[$iterm isInputSignal]} {
+                set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                set downstream [expr {max($downstream, [get_property $pin slew_max])}]
+            }
+        }
+        eco_report [format "%-8s clock %s on met1 (placement estimate): worst slew %.3f ns on %s, %.3f ns on %s" \
+            $label [$buffer getName] $upstream [$near getName] $downstream [$far getName]]
+    }
+    foreach corner $corners {
+        set_corner_rc $corner [dict get $rc_of_corner $corner]
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Round
 # ----------------------------------------------------------------------------
 
@@ -342,6 +739,41 @@ set cells_before [snapshot]
 set nets_before [net_snapshot]
 set wired [lmap net [signal_nets] {expr {[$net getWire] eq "NULL" ? [continue] : [$net getName]}}]
 
+# Clock nets come first, so that the hold repair of the passes sees the
+# new clock arrivals. The data repair leaves clock nets alone.
+set clock_split_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_min_split    100.0
+set clock_before [clock_figures]
+report_clock_figures $label before $clock_before
+set misses [clock_misses]
+set clock_changed {}
+if {[dict size $misses]} {
+    set cells_clock [snapshot]
+    global_route -start_incremental
+    set splits [repair_clock_misses $label $misses]
+    set clock_changed [changed_cells $cells_clock]
+    if {[llength $clock_changed]} {
+        legalize_changed $cells_clock
+    }
+    global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/6_3_eco_${label}_clock_congestion.rpt
+    puts "eco $label clock: [dict size $misses] clock nets miss, [llength $clock_changed] cells added or resized"
+}
+if {[llength $clock_changed]} {
+    if {[llength $splits]} {
+        check_splits_on_met1 $label $splits
+    }
+    set nets [nets_of [changed_nets $nets_before] [changed_cells $cells_before]]
+    merge_estimates $label ${label}_clock $nets $nets_before $cells_before
+    set latest [figures ${label}_clock]
+    set clock_after [clock_figures]
+    report_clock_figures $label after $clock_after
+    compare_clock_figures $label after $clock_before $clock_after $latest
+    dict for {name miss} [clock_misses] {
+        eco_report [format "%-8s clock %s still misses after its repair: %s %.3f ns at %s (%s), on the global route's estimate" \
+            $label $name [dict get $miss kind] [dict get $miss value] [dict get $miss pin] [dict get $miss mode]]
+    }
+}
+
 # The incremental global route ends with -allow_congestion because without
 # it the router reroutes, and strips the wires of, every net through an
 # overflowed gcell. Each names its congestion report, since without one the
@@ -359,7 +791,7 @@ for {set pass 1} {$pass <= $max_passes} {incr pass} {
     }
     set nets [nets_of [changed_nets $nets_before] [changed_cells $cells_before]]
     merge_estimates $label ${label}_pass$pass $nets $nets_before $cells_before
-    figures ${label}_pass$pass
+    set latest [figures ${label}_pass$pass]
     global_route -start_incremental
 }
 if {$pass > $max_passes} {
@@ -369,6 +801,13 @@ if {$pass > $max_passes} {
 # ----------------------------------------------------------------------------
 # Checkpoint
 # ----------------------------------------------------------------------------
+
+# Clock figures on the parasitics that the checkpoint is saved with
+if {[llength $clock_changed]} {
+    set clock_saved [clock_figures]
+    report_clock_figures $label saved $clock_saved
+    compare_clock_figures $label saved $clock_before $clock_saved $latest
+}
 
 set cells [changed_cells $cells_before]
 set touched [nets_of [changed_nets $nets_before] $cells]
