@@ -119,9 +119,9 @@ $(BUILD)/6_2_route.odb: $(BUILD)/6_1_grt.odb flow/route.tcl flow/antenna.tcl flo
 	@cat $(BUILD)/reports/6_2_route.txt
 
 # Two detailed routes of the global-route database, each stopped after
-# REPEAT_ITERATIONS iterations, and their comparison: violation counts by
-# iteration and the routed wires of every net. The thread count must be the
-# flow's own.
+# iteration REPEAT_ITERATIONS (counted from 0), and their comparison of the
+# violation counts by iteration and of every net's wires. The thread count
+# must be the flow's own.
 REPEAT            := $(BUILD)/repeat
 REPEAT_ITERATIONS ?= 3
 .PHONY: route-repeat

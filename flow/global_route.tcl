@@ -87,6 +87,7 @@ close $report
 # guide length, and the diodes on tree nets
 source flow/tree_layers.tcl
 set dbu [$block getDefUnits]
+set tree_clocks {core_clk spi_rx_clk line_clk mgmt_clk}
 proc report_tree_layers {file title} {
     global block dbu access_per_pin
     set report [open $file w]
@@ -94,7 +95,7 @@ proc report_tree_layers {file title} {
     set low_length  0.0
     set diode_nets  0
     set tree_diodes 0
-    foreach clock {core_clk spi_rx_clk} {
+    foreach clock $::tree_clocks {
         foreach item [tree_nets $block $clock] {
             lassign $item net class
             set lengths [guide_lengths $net]
@@ -256,13 +257,13 @@ if {[ant::antenna_violation_count] > 0} {
 # Each incremental route above assigns its rerouted tree nets after the
 # signals, and beside the SRAMs met3 and met4 are full by then. In run R6,
 # 57 tree nets kept 17.6 mm of met1 and met2 here, against 12 nets and
-# 5.8 mm after the first route, and 211 of them carried 865 diodes (up to
-# 23 on one root net, whose slew reached 1.07 ns). The tree nets lose their
+# 5.8 mm after the first route, and 211 tree nets carried 865 diodes (up
+# to 23 on one root net, whose slew reached 1.07 ns). The tree nets lose their
 # diodes and the whole design is routed again clock-first, which gave 13
 # nets and 6.9 mm on R6's database (trial U1).
 report_tree_layers $build/reports/6_1_grt_clock_layers_repaired.txt "after repair"
 set tree {}
-foreach clock {core_clk spi_rx_clk} {
+foreach clock $tree_clocks {
     foreach item [tree_nets $block $clock] {
         lappend tree [lindex $item 0]
     }
@@ -314,6 +315,10 @@ dict for {net guides} $saved {
         $guide setIsJumper $jumper
     }
 }
+
+# The router keeps its own routes of these nets, from the diode pass, and
+# the antenna report and the timing below are taken on those. The route
+# stage reads the restored guides.
 report_tree_layers $build/reports/6_1_grt_clock_layers.txt final
 firm_clock_cells
 check_placement -verbose
@@ -335,12 +340,12 @@ foreach mode {func shift} {
     }
     read_constraints constraints/$mode.sdc
     foreach corner {ss_100C_1v60 ff_n40C_1v95} {
-        puts $report [format "%-6s %-13s setup %7.3f ns  hold %7.3f ns  after antennas" $mode $corner \
+        puts $report [format "%-6s %-13s setup %7.3f ns  hold %7.3f ns  after antennas, tree nets as the diode pass routed them" $mode $corner \
             [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
     }
 }
 read_constraints constraints/func.sdc
-puts $report [format "slew violations %d, capacitance violations %d, after antennas" \
+puts $report [format "slew violations %d, capacitance violations %d, after antennas, tree nets as the diode pass routed them" \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 close $report
 

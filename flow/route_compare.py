@@ -45,6 +45,9 @@ def main():
     except (OSError, ValueError) as error:
         print(f"FAIL  {error}")
         return 2
+    if not counts_a or not counts_b:
+        print("FAIL  a route gave no violation count")
+        return 2
     print(f"{'iteration':>9} {'violations A':>13} {'violations B':>13}")
     for index in range(max(len(counts_a), len(counts_b))):
         a = counts_a[index] if index < len(counts_a) else "-"
