@@ -261,6 +261,23 @@ nets and 14.5 mm (runs Y1 and Y2). The rest follows SRAM edges where met3 and
 met4 keep no free track, or comes from the incremental routes of balancing
 and repair. The stage report lists these nets.
 
+Each incremental route assigns the nets that it reroutes after the signals,
+and by the end of the stage in run R6 the tree kept 57 nets and 17.6 mm on
+met1 and met2, with 865 diodes on 211 tree nets and up to 23 on one. Many
+roots of the ungated tree stand on the far side of an SRAM from their
+leaves (190 of 347 roots have a load across a macro), because a root that
+falls inside a macro is moved to the macro's nearest edge. A root net then
+runs round the macro, and once it is rerouted low its slew at ss reached
+1.07 ns. Roots moved instead to the side of their loads halved those
+crossings but put the wire on the fanout nets, and the latest core_clk sink
+came 1.28 ns later (run U2), so the tree keeps its roots. Instead the stage
+ends by taking the diodes off the tree nets and routing the whole design
+again, clock nets first. The antennas of that route are repaired with
+jumpers first. Tree nets then keep their guides, and the diodes that they
+still need are placed after the detailed route, which joins a diode where
+it stands. On R6's database this left 13 tree nets and 6.8 mm on met1 and
+met2, and no diode on a tree net (run U3).
+
 A fifth attempt at the tree let each gate drive only a few clkbuf_16 beside
 it and split the fanout and root clusters until no buffer above the leaves
 drove much more than 0.2 pF (runs L1 to L7, G1 and G2). The gate stage then

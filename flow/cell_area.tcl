@@ -15,7 +15,7 @@ set classes {
     {taps            {TAP_*}}
     {diodes          {ANTENNA_*}}
     {clock_delay     {*_delay[0-9]* *_route_delay[0-9]*}}
-    {clock_tree      {*_leaf_* *_root_* *_fanout_[0-9]* core_clk_* line_clk_root clkbuf_* clkload*}}
+    {clock_tree      {*_leaf_* *_root_* *_fanout_[0-9]* core_clk_* *.gate_split* line_clk_root clkbuf_* clkload*}}
     {port_buffers    {input[0-9]* output[0-9]* scan_en_buffer test_mode_buffer *_test_mode sram_read_buffer*}}
     {fanout_trees    {fanout_buffer*}}
     {hold_buffers    {hold[0-9]*}}

@@ -70,6 +70,16 @@ proc report_arrivals {groups} {
 # Leaf balancing
 # ----------------------------------------------------------------------------
 
+proc connect_supplies {inst} {
+    set block [ord::get_db_block]
+    foreach iterm [$inst getITerms] {
+        switch [$iterm getSigType] {
+            POWER  { $iterm connect [$block findNet VDD] }
+            GROUND { $iterm connect [$block findNet VSS] }
+        }
+    }
+}
+
 # Leaves whose sinks are clocked more than the skew target before the latest
 # sink of their clock (core_clk or spi_rx_clk) are slowed by a clkbuf_2
 # ahead of the leaf, about 0.2 ns at ss, one more each round while they
@@ -108,12 +118,7 @@ proc balance_leaves {skew_target suffix estimate} {
             [$delay findITerm X] connect $net
             [$delay findITerm A] connect $input
             $leaf setDoNotTouch $held
-            foreach iterm [$delay getITerms] {
-                switch [$iterm getSigType] {
-                    POWER  { $iterm connect [$block findNet VDD] }
-                    GROUND { $iterm connect [$block findNet VSS] }
-                }
-            }
+            connect_supplies $delay
             $delay setDoNotTouch 1
             lappend added $delay
             incr slowed

@@ -481,6 +481,9 @@ proc split_point {net} {
             set far_distance [dict get $distance $node]
         }
     }
+    if {$far_distance <= 0} {
+        return {}
+    }
     set target [expr {$far_distance / 2.0}]
     set node $far
     while {[dict exists $previous $node] && [dict get $distance [dict get $previous $node]] > $target} {
@@ -631,6 +634,9 @@ proc repair_clock_misses {label misses} {
         set far [odb::dbNet_create $block $net_name]
         $far setSigType CLOCK
         $far setDoNotTouch $net_held
+        if {$net_held} {
+            lappend ::held $far
+        }
         $net setDoNotTouch 0
         foreach iterm [dict get $split loads] {
             set load [$iterm getInst]
@@ -643,18 +649,13 @@ proc repair_clock_misses {label misses} {
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $far
         $net setDoNotTouch $net_held
-        foreach iterm [$buffer getITerms] {
-            switch [$iterm getSigType] {
-                POWER  { $iterm connect [$block findNet VDD] }
-                GROUND { $iterm connect [$block findNet VSS] }
-            }
-        }
+        connect_supplies $buffer
         $buffer setDoNotTouch 1
-        eco_report [format "%s, split by %s (%s) at %.1f %.1f um, %d loads beyond, routed path %.0f um, halves %.0f and %.0f um" \
+        eco_report [format "%s, split by %s (%s) aimed at %.1f %.1f um before legalization, %d loads beyond, routed path %.0f um, halves %.0f and %.0f um" \
             $text $buffer_name [string map {sky130_fd_sc_hd__ {}} $clock_split_buffer] [expr {[dict get $split x] / double($micron)}] \
             [expr {[dict get $split y] / double($micron)}] [llength [dict get $split loads]] [dict get $split path] \
             [dict get $split upstream] [dict get $split downstream]]
-        lappend splits [list $net $far $buffer]
+        lappend splits [list $net $far $buffer [dict get $miss limit]]
     }
     return $splits
 }
@@ -669,7 +670,7 @@ proc check_splits_on_met1 {label splits} {
     }
     estimate_parasitics -placement
     foreach split $splits {
-        lassign $split near far buffer
+        lassign $split near far buffer limit
         set upstream 0
         set downstream 0
         foreach iterm [$near getITerms] {
@@ -686,6 +687,10 @@ proc check_splits_on_met1 {label splits} {
         }
         eco_report [format "%-8s clock %s on met1 (placement estimate): worst slew %.3f ns on %s, %.3f ns on %s" \
             $label [$buffer getName] $upstream [$near getName] $downstream [$far getName]]
+        if {max($upstream, $downstream) > $limit} {
+            eco_report [format "%-8s clock WARNING: a half of the split by %s would miss the %.3f ns limit on met1" \
+                $label [$buffer getName] $limit]
+        }
     }
     foreach corner $corners {
         set_corner_rc $corner [dict get $rc_of_corner $corner]
@@ -706,7 +711,9 @@ set label [expr {$round > $max_rounds ? "final" : "round$round"}]
 set status [open $build/eco_${label}_status.txt w]
 extract $db_file $label
 set before [figures $label]
-if {[clean $before] || $round > $max_rounds} {
+# The figures count slew and capacitance in func mode. A clock net that
+# misses in shift mode alone still keeps the round going.
+if {$round > $max_rounds || ([clean $before] && ![dict size [clock_misses]])} {
     puts $status [format "%-20s %d" clean [clean $before]]
     close $status
     exit
@@ -754,6 +761,11 @@ if {[dict size $misses]} {
     set clock_changed [changed_cells $cells_clock]
     if {[llength $clock_changed]} {
         legalize_changed $cells_clock
+    }
+    foreach split $splits {
+        set box [[lindex $split 2] getBBox]
+        eco_report [format "%-8s clock %s placed at %.1f %.1f um" $label [[lindex $split 2] getName] \
+            [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
     }
     global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/6_3_eco_${label}_clock_congestion.rpt
     puts "eco $label clock: [dict size $misses] clock nets miss, [llength $clock_changed] cells added or resized"

@@ -13,7 +13,9 @@ proc net_class {net} {
         core_clk_repeater*  trunk
         core_clk_branch_*   branch
         core_clk_tap        tap
+        core_clk_tap_split* tap
         *.gate              gate
+        *.gate_split*       gate
         *_fanout_*          fanout
         *_root_*            root
         *_leaf_*_delay*     delay
