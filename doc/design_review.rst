@@ -665,22 +665,22 @@ test are given in the following table.
 ==== ======== ================================================ ============================================== ===================================
 ID   Severity Failing case                                     Fix                                            Covered by
 ==== ======== ================================================ ============================================== ===================================
-V1   medium   After the tree nets' guides are put back, the    The report lines say that they are taken on    the route stage of run U4 and of
+H1   medium   After the tree nets' guides are put back, the    The report lines say that they are taken on    the route stage of run U4 and of
               router still holds its own routes of those nets  the router's routes, and the tree's antennas   the closing run R7
               from the diode pass, and the stage's antenna     and timing are judged after the detailed route
               report and its timing after antennas are taken
               on those (215 tree nets differ,
               ungated_root_7_clk 799 um of met1 there against
               19 um in the guides)
-V2   medium   The tree list of the stripping and of the layer  All four clocks are walked, in the stage and   the global-route stage of run R7
+H2   medium   The tree list of the stripping and of the layer  All four clocks are walked, in the stage and   the global-route stage of run R7
               report held only core_clk and spi_rx_clk, so     in the layer table
               line_clk (31 nets and 3.5 mm on met1 and met2
               after run U3) and mgmt_clk were left out
-V3   low      A comment counted the 211 tree nets with diodes  Reworded                                       (comment)
+H3   low      A comment counted the 211 tree nets with diodes  Reworded                                       (comment)
               among the 57 tree nets on met1 and met2
-V4   low      The route comparison passed two routes that gave It fails with exit 2 on an empty count         a copy of run D1 with its count
+H4   low      The route comparison passed two routes that gave It fails with exit 2 on an empty count         a copy of run D1 with its count
               no violation count                                                                              emptied (exit 2)
-V5   low      The make rule's comment gave one iteration fewer Corrected                                      (comment)
+H5   low      The make rule's comment gave one iteration fewer Corrected                                      (comment)
               than the routes run (the router counts from 0)
 ==== ======== ================================================ ============================================== ===================================
 
@@ -689,26 +689,26 @@ The findings on the ECO's clock repair are given in the following table.
 ==== ======== ================================================ ============================================== ===================================
 ID   Severity Failing case                                     Fix                                            Covered by
 ==== ======== ================================================ ============================================== ===================================
-W1   medium   The ECO report gave a split buffer's place as    The computed place is called the aim, and a    the ECO report of run R7
+Z1   medium   The ECO report gave a split buffer's place as    The computed place is called the aim, and a    the ECO report of run R7
               computed, before legalization, which moved it 14 line after the legalization gives the cell's
               um north out of the row-less band over the SRAM  place
               edge, so the place and the equal halves in the
               report were not where the cell stood
-W2   low      A split buffer behind a clock gate or the tap    Classes added for both names in the tree-layer a check of the name patterns in
+Z2   low      A split buffer behind a clock gate or the tap    Classes added for both names in the tree-layer a check of the name patterns in
               (cg_egress.gate_split1, core_clk_tap_split1)     table and in the cell-area report              tclsh (gate, tap and root)
               fell in no tree class, and the one behind a gate
               was left out of the clock-tree area
-W3   low      A clock net held out of the repair (its global   The far half joins the nets whose hold is      not run (no held clock net was
+Z3   low      A clock net held out of the repair (its global   The far half joins the nets whose hold is      not run (no held clock net was
               route misses a pin) kept its hold on the far     lifted before the database is saved            split on R6's database)
               half after a split, and the hold was saved in
               the database
-W4   low      The split point stopped the round with a Tcl     Such a net is returned as having no split      not run (no such clock net in
+Z4   low      The split point stopped the round with a Tcl     Such a net is returned as having no split      not run (no such clock net in
               error on a clock net with no cell load beyond    point, and the report names it as not repaired spi4rx)
               its driver, for example a clock sent out at a
               port
-W5   low      The round ended as clean when the func figures   A round is clean only when the clock nets miss the ECO of run R7 (every round
+Z5   low      The round ended as clean when the func figures   A round is clean only when the clock nets miss the ECO of run R7 (every round
               were clean, so a clock miss that shows in shift  in neither mode as well                        reads both modes)
               mode alone was never repaired
-W6   low      The slew of each half on a met1 estimate was     A half that would miss the limit on met1 gets  not run (both halves met it on R6's
+Z6   low      The slew of each half on a met1 estimate was     A half that would miss the limit on met1 gets  not run (both halves met it on R6's
               printed but not compared with the limit          a WARNING line                                 database)
 ==== ======== ================================================ ============================================== ===================================
