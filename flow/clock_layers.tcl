@@ -33,7 +33,7 @@ puts $report [format "%-10s %-8s %-44s %-6s %4s %3s %9s %9s %9s %9s" \
 
 set totals     [dict create]
 set exceptions {}
-foreach clock {core_clk spi_rx_clk line_clk mgmt_clk} {
+foreach clock $tree_clocks {
     foreach item [tree_nets $block $clock] {
         lassign $item net class
         set lengths [expr {$routed ? [wire_lengths $net] : [guide_lengths $net]}]

@@ -22,24 +22,7 @@ set gates {cg_pack cg_fifo cg_egress cg_lookup cg_stats}
 # Layers
 # ----------------------------------------------------------------------------
 
-# met5 carries only the grid. Clocks stay on met3 and met4, the layers that
-# the tree was estimated on.
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
-
-# Capacity held back from each layer. The lower layers lose the most, since
-# pin access and the rails crowd them, and the spread that this gives the
-# global routes keeps the detailed router's work local. With 0.45 and 0.35
-# on met1 and met2 the route of run C5 kept an overflow of 1,083 after
-# fifteen rounds. With 0.35 and 0.25 it kept 119 after fifty.
-set layer_adjustments {
-    met1 0.35
-    met2 0.25
-    met3 0.10
-    met4 0.10
-}
-dict for {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+set_grt_layers
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -83,42 +66,8 @@ close $report
 # Clock layers
 # ----------------------------------------------------------------------------
 
-# Tree nets above the leaves that keep met1 or met2 beyond pin access, by
-# guide length, and the diodes on tree nets
 source flow/tree_layers.tcl
 set dbu [$block getDefUnits]
-set tree_clocks {core_clk spi_rx_clk line_clk mgmt_clk}
-proc report_tree_layers {file title} {
-    global block dbu access_per_pin
-    set report [open $file w]
-    set low_nets    0
-    set low_length  0.0
-    set diode_nets  0
-    set tree_diodes 0
-    foreach clock $::tree_clocks {
-        foreach item [tree_nets $block $clock] {
-            lassign $item net class
-            set lengths [guide_lengths $net]
-            lassign [pin_counts $net] pins diodes
-            if {$diodes} {
-                incr diode_nets
-                incr tree_diodes $diodes
-            }
-            set low [expr {[microns $lengths met1 $dbu] + [microns $lengths met2 $dbu]}]
-            if {$low > $access_per_pin * $pins} {
-                puts $report [format "%-10s %-8s %-40s %3d %8.1f %8.1f" $clock $class [$net getName] \
-                    $diodes [microns $lengths met1 $dbu] [microns $lengths met2 $dbu]]
-                incr low_nets
-                set low_length [expr {$low_length + $low}]
-            }
-        }
-    }
-    close $report
-    set report [open $::build/reports/6_1_grt.txt a]
-    puts $report [format "clock tree on met1 and met2  %d nets, %.0f um, %s" $low_nets $low_length $title]
-    puts $report [format "diodes on tree nets          %d on %d nets, %s" $tree_diodes $diode_nets $title]
-    close $report
-}
 report_tree_layers $build/reports/6_1_grt_clock_layers_first.txt "first route"
 
 # ----------------------------------------------------------------------------
@@ -251,111 +200,12 @@ if {[ant::antenna_violation_count] > 0} {
 }
 
 # ----------------------------------------------------------------------------
-# Tree layers
+# Checkpoint
 # ----------------------------------------------------------------------------
 
-# Each incremental route above assigns its rerouted tree nets after the
-# signals, and beside the SRAMs met3 and met4 are full by then. In run R6,
-# 57 tree nets kept 17.6 mm of met1 and met2 here, against 12 nets and
-# 5.8 mm after the first route, and 211 tree nets carried 865 diodes (up
-# to 23 on one root net, whose slew reached 1.07 ns). The tree nets lose their
-# diodes and the whole design is routed again clock-first, which gave 13
-# nets and 6.9 mm on R6's database (trial U1).
-report_tree_layers $build/reports/6_1_grt_clock_layers_repaired.txt "after repair"
-set tree {}
-foreach clock $tree_clocks {
-    foreach item [tree_nets $block $clock] {
-        lappend tree [lindex $item 0]
-    }
-}
-proc remove_tree_diodes {nets} {
-    foreach net $nets {
-        foreach iterm [$net getITerms] {
-            if {[[[$iterm getInst] getMaster] getName] eq $::antenna_diode} {
-                odb::dbInst_destroy [$iterm getInst]
-            }
-        }
-    }
-}
-remove_tree_diodes $tree
-
-# The repair names its diodes by its own count, which is lower now than
-# the number taken, and it crashed on a name in use (trial U1)
-set kept 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $antenna_diode} {
-        $inst rename antenna_kept_[incr kept]
-    }
-}
-global_route -congestion_report_file $build/reports/6_1_grt_final_congestion.rpt \
-    -resistance_aware -critical_nets_percentage 0
-
-# A diode makes the router route its net again, after the signals, so a
-# tree net that got diodes here lost its upper layers once more (39 nets
-# and 12.9 mm, 925 diodes on 215 tree nets in trial U1). Jumpers keep the
-# net's route. Tree nets therefore take jumpers only, and keep the guides
-# that they have after them; the diodes that they still need go in after
-# the detailed route, which joins a diode where it stands.
-repair_antennas $antenna_diode -jumper_only -iterations 1 -ratio_margin 30
-set saved [dict create]
-foreach net $tree {
-    dict set saved $net [lmap guide [$net getGuides] {
-        list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
-            [$guide isConnectedToTerm] [$guide isJumper]
-    }]
-}
-repair_antennas $antenna_diode -diode_only -iterations 5 -ratio_margin 30
-remove_tree_diodes $tree
-dict for {net guides} $saved {
-    $net clearGuides
-    foreach fields $guides {
-        lassign $fields layer via box congested connected jumper
-        set guide [odb::dbGuide_create $net $layer $via $box $congested]
-        $guide setIsConnectedToTerm $connected
-        $guide setIsJumper $jumper
-    }
-}
-
-# The router keeps its own routes of these nets, from the diode pass, and
-# the antenna report and the timing below are taken on those. The route
-# stage reads the restored guides.
-report_tree_layers $build/reports/6_1_grt_clock_layers.txt final
-firm_clock_cells
-check_placement -verbose
-global_connect
-check_supplies
-check_antennas -report_file $build/reports/6_1_grt_antennas.txt
-renumber_diodes
-
-estimate_parasitics -global_routing
-puts $steps [format "%-28s %8d %8s %6d %6d" final [diode_count] {} \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+# The tree's route comes in a process of its own (flow/global_route_tree.tcl).
+# In this session the diode repair after the full route stopped on DRT-9419
+# (an output buffer missing from the pin access of the session's start),
+# run R7.
 close $steps
-
-set report [open $build/reports/6_1_grt.txt a]
-puts $report [format "%-12s %d" diodes [diode_count]]
-foreach mode {func shift} {
-    if {$mode eq "shift"} {
-        unset_case_analysis [get_ports scan_en]
-    }
-    read_constraints constraints/$mode.sdc
-    foreach corner {ss_100C_1v60 ff_n40C_1v95} {
-        puts $report [format "%-6s %-13s setup %7.3f ns  hold %7.3f ns  after antennas, tree nets as the diode pass routed them" $mode $corner \
-            [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
-    }
-}
-read_constraints constraints/func.sdc
-puts $report [format "slew violations %d, capacitance violations %d, after antennas, tree nets as the diode pass routed them" \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-close $report
-
-# ----------------------------------------------------------------------------
-# Timing at global route
-# ----------------------------------------------------------------------------
-
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-
-write_db $build/6_1_grt.odb
+write_db $build/6_1_grt_repaired.odb

@@ -238,3 +238,27 @@ proc repair_antenna_rounds {report violations} {
     }
     return $violations
 }
+
+# Routing layers and the capacity held back from each, for every global
+# route
+proc set_grt_layers {} {
+    global min_signal_layer max_signal_layer min_clock_layer
+    # met5 carries only the grid. Clocks stay on met3 and met4, the layers that
+    # the tree was estimated on.
+    set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+
+    # Capacity held back from each layer. The lower layers lose the most, since
+    # pin access and the rails crowd them, and the spread that this gives the
+    # global routes keeps the detailed router's work local. With 0.45 and 0.35
+    # on met1 and met2 the route of run C5 kept an overflow of 1,083 after
+    # fifteen rounds. With 0.35 and 0.25 it kept 119 after fifty.
+    set layer_adjustments {
+        met1 0.35
+        met2 0.25
+        met3 0.10
+        met4 0.10
+    }
+    dict for {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}

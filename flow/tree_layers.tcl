@@ -128,3 +128,38 @@ proc has_wires {block} {
     }
     return 0
 }
+
+# Tree nets that keep met1 or met2 beyond pin access, by guide length, and
+# the diodes on tree nets, into a table and the stage report
+set tree_clocks {core_clk spi_rx_clk line_clk mgmt_clk}
+proc report_tree_layers {file title} {
+    global block dbu access_per_pin
+    set report [open $file w]
+    set low_nets    0
+    set low_length  0.0
+    set diode_nets  0
+    set tree_diodes 0
+    foreach clock $::tree_clocks {
+        foreach item [tree_nets $block $clock] {
+            lassign $item net class
+            set lengths [guide_lengths $net]
+            lassign [pin_counts $net] pins diodes
+            if {$diodes} {
+                incr diode_nets
+                incr tree_diodes $diodes
+            }
+            set low [expr {[microns $lengths met1 $dbu] + [microns $lengths met2 $dbu]}]
+            if {$low > $access_per_pin * $pins} {
+                puts $report [format "%-10s %-8s %-40s %3d %8.1f %8.1f" $clock $class [$net getName] \
+                    $diodes [microns $lengths met1 $dbu] [microns $lengths met2 $dbu]]
+                incr low_nets
+                set low_length [expr {$low_length + $low}]
+            }
+        }
+    }
+    close $report
+    set report [open $::build/reports/6_1_grt.txt a]
+    puts $report [format "clock tree on met1 and met2  %d nets, %.0f um, %s" $low_nets $low_length $title]
+    puts $report [format "diodes on tree nets          %d on %d nets, %s" $tree_diodes $diode_nets $title]
+    close $report
+}
