@@ -203,9 +203,15 @@ if {[ant::antenna_violation_count] > 0} {
 # Checkpoint
 # ----------------------------------------------------------------------------
 
-# The tree's route comes in a process of its own (flow/global_route_tree.tcl).
-# In this session the diode repair after the full route stopped on DRT-9419
-# (an output buffer missing from the pin access of the session's start),
-# run R7.
+# The tree's route comes in a process of its own (flow/global_route_tree.tcl),
+# from a checkpoint that has been through the stage's closing steps. Its
+# diode repair stopped on DRT-9419 (output577 not found in insts_set_) in
+# this session (run R7) and on a checkpoint without them (run R8), and ran
+# through on R6's stage output, which these steps make equal to the
+# checkpoint (trial U5).
+firm_clock_cells
+check_placement -verbose
+global_connect
+renumber_diodes
 close $steps
 write_db $build/6_1_grt_repaired.odb

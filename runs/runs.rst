@@ -61,6 +61,16 @@ G1    (none)    global route  +0.135 ns    0.000 ns     +0.053 ns   0          (
 B1    1bd7bcb   global route  +0.219 ns    0.000 ns     +0.053 ns   0          (none)  -            -            E4 to B1 record
 R5    1bd7bcb   global route  +0.257 ns    0.000 ns     +0.053 ns   0          (none)  -            -            E4 to B1 record
 R6    7a13364   sign-off      +0.103 ns    0.000 ns     +0.051 ns   0          0       1,048,225    -            R6 record
+U1    (none)    global route  +0.228 ns    0.000 ns     +0.053 ns   0          (none)  -            -            U1 to E6 record
+U2    (none)    clock tree    (not timed)  (not timed)  (not timed) (no route) (none)  -            -            U1 to E6 record
+U3    eb8ac14   global route  +0.228 ns    0.000 ns     +0.053 ns   0          (none)  -            -            U1 to E6 record
+U4    eb8ac14   route         (not timed)  (not timed)  (not timed) -          0       -            -            U1 to E6 record
+D1    13417ed   route, iter 3 (not timed)  (not timed)  (not timed) -          5,952   -            -            U1 to E6 record
+D2    13417ed   route, iter 3 (not timed)  (not timed)  (not timed) -          5,952   -            -            U1 to E6 record
+E5    (none)    ECO, round 1  +0.103 ns    0.000 ns     +0.045 ns   -          0       -            -            U1 to E6 record
+E6    e8df38a   ECO           +0.103 ns    0.000 ns     +0.045 ns   -          0       -            -            U1 to E6 record
+R7    43e3742   global route  +0.257 ns    0.000 ns     +0.053 ns   0          (none)  -            -            U1 to E6 record
+U5    7310b05   global route  +0.228 ns    0.000 ns     +0.053 ns   0          (none)  -            -            U1 to E6 record
 ===== ========= ============= ============ ============ =========== ========== ======= ============ ============ ========================
 
 The cell area counts standard cells without taps and fill, and the design
@@ -144,3 +154,17 @@ the repair (hold at ff).
 R6 is ``make signoff`` from a clean clone of 7a13364, the closing run of
 the third closure round, recorded in runs/signoff.csv; its hold figure is at
 ff and its cell area comes from make cell-area.
+U1 to U5, D1, D2, E5 and E6 ran on copies of R6's databases (commit
+7a13364), each on the scripts of the change it tried. U1 is the clock-first
+route of the whole design at the end of the global-route stage with its
+variants of the antenna repair, U3 the stage's new end as committed in
+eb8ac14 and U5 the same end in a process of its own; their figures are
+the stage report's after the antennas (hold at ff). U2 is the tree with
+roots moved to their loads' side of a macro, stopped after its balancing.
+U4 is the route stage on U3's database. D1 and D2 are two detailed routes
+of R6's global-route database, stopped after iteration 3 with the count
+shown under DRC. E5 is one ECO round with the clock-net repair on R6's ECO
+output, and E6 the whole ECO stage on R6's route; their figures are those
+of the last extraction (hold at ff). R7 is ``make signoff`` from a clean
+clone of 43e3742, stopped by DRT-9419 in its global-route stage; its
+figures are the stage report's after the repair.

@@ -168,7 +168,7 @@ sky130_fd_sc_hd and sky130_sram_macros is read from `$PDK_ROOT`.
 | `make model` | the Murphi models, outside CI |
 | `make synth floorplan pdn global place` | the flow stage by stage, into build/spi4rx/ |
 | `make cts` | the clock tree stage |
-| `make grt route eco finish gds` | global route with repair, balancing and antenna repair on its parasitics, detailed route, repair on extracted parasitics with a new route, fill and final netlists, GDS |
+| `make grt route eco finish gds` | global route with repair, balancing and antenna repair on its parasitics and a clock-first route of the whole design at its end, detailed route, repair on extracted parasitics (clock nets included) with a new route, fill and final netlists, GDS |
 | `make views-out RUN=R6` | hand-off views from the final database into build/spi4rx/handoff/ (with `ROUTED=<folder>` from the routed folder of another checkout, which is taken as it stands, so that a fresh clone does not run the flow first): GDS, netlists with and without power pins, abstract LEF, SPEF per corner (the kit's max, nom and min rules), Liberty models and standalone SDC for func and shift at ss, tt and ff, the models' port slacks against flat timing (check/model_vs_flat.txt), and a read-back of every view (check/readback.txt, also `make views-readback`) |
 | `make pin-order RUN=R6` | the pin order of the final database (also with `ROUTED`), written to doc/pin_order.txt (a generated file) |
 | `make cell-area` | cell area of the final database by class (synthesized, clock tree, repair buffers, diodes and the rest) |
@@ -177,6 +177,7 @@ sky130_fd_sc_hd and sky130_sram_macros is read from `$PDK_ROOT`.
 | `make early`, `make check-floorplan`, `make check-clocks`, `make check-clock-slew`, `make check-utilization` | checks of the placed database and of the clock tree; each own check has a `-fails` target that shows it failing on a bad input |
 | `make four-state`, `make scan-shift` | the four-state reset check of the RTL and the scan shift simulation of the netlist |
 | `make picture`, `make picture-routed` | the layout picture of the placed design, coloured by unit, and of the final GDS |
+| `make route-repeat` | two detailed routes of the global-route database at the flow's thread count, stopped after iteration `REPEAT_ITERATIONS` (3), and the comparison of their violation counts and of every net's wires (build/spi4rx/repeat/compare.txt) |
 
 The correlation of the flow's wire estimates with an extraction is
 printed by `DESIGN_DB=build/spi4rx/6_final.odb
