@@ -110,10 +110,9 @@ eco:       $(BUILD)/6_3_eco.odb
 finish:    $(BUILD)/6_final.odb
 gds:       $(BUILD)/6_final.gds
 
-$(BUILD)/6_1_grt.odb: $(BUILD)/5_cts.odb flow/global_route.tcl flow/global_route_tree.tcl flow/antenna.tcl \
-        flow/tree_layers.tcl flow/clock_balance.tcl $(SDC) flow/settings.tcl flow/procedures.tcl
+$(BUILD)/6_1_grt.odb: $(BUILD)/5_cts.odb flow/global_route.tcl flow/antenna.tcl flow/tree_layers.tcl \
+        flow/clock_balance.tcl $(SDC) flow/settings.tcl flow/procedures.tcl
 	$(call stage,$(TIMED) $(OPENROAD) flow/global_route.tcl,6_1_grt)
-	$(call stage,$(TIMED) $(OPENROAD) flow/global_route_tree.tcl,6_1_grt_tree)
 	@cat $(BUILD)/reports/6_1_grt.txt
 
 $(BUILD)/6_2_route.odb: $(BUILD)/6_1_grt.odb flow/route.tcl flow/antenna.tcl flow/clock_balance.tcl flow/settings.tcl flow/procedures.tcl

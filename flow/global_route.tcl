@@ -198,20 +198,43 @@ check_antennas
 if {[ant::antenna_violation_count] > 0} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30
 }
-
-# ----------------------------------------------------------------------------
-# Checkpoint
-# ----------------------------------------------------------------------------
-
-# The tree's route comes in a process of its own (flow/global_route_tree.tcl),
-# from a checkpoint that has been through the stage's closing steps. Its
-# diode repair stopped on DRT-9419 (output577 not found in insts_set_) in
-# this session (run R7) and on a checkpoint without them (run R8), and ran
-# through on R6's stage output, which these steps make equal to the
-# checkpoint (trial U5).
 firm_clock_cells
 check_placement -verbose
 global_connect
+check_supplies
+check_antennas -report_file $build/reports/6_1_grt_antennas.txt
 renumber_diodes
+report_tree_layers $build/reports/6_1_grt_clock_layers.txt final
+
+estimate_parasitics -global_routing
+puts $steps [format "%-28s %8d %8s %6d %6d" final [diode_count] {} \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 close $steps
-write_db $build/6_1_grt_repaired.odb
+
+set report [open $build/reports/6_1_grt.txt a]
+puts $report [format "%-12s %d" diodes [diode_count]]
+foreach mode {func shift} {
+    if {$mode eq "shift"} {
+        unset_case_analysis [get_ports scan_en]
+    }
+    read_constraints constraints/$mode.sdc
+    foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+        puts $report [format "%-6s %-13s setup %7.3f ns  hold %7.3f ns  after antennas" $mode $corner \
+            [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+    }
+}
+read_constraints constraints/func.sdc
+puts $report [format "slew violations %d, capacitance violations %d, after antennas" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+close $report
+
+# ----------------------------------------------------------------------------
+# Timing at global route
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db $build/6_1_grt.odb
