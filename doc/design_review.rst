@@ -660,7 +660,11 @@ clock nets of R6's ECO database, and the parsing of the slew report was
 tried with the limits tightened to 0.30 ns and 0.02 pF, where all 93,233
 violations were read. No whole ECO round, detailed route or sign-off was
 run for the review. The findings on the global-route stage and the route
-test are given in the following table.
+test are given in the following table, with one found afterwards by the
+closing runs R7 and R8 (H6). The clock-first route at the end of the
+global-route stage was later withdrawn, after the route stage routed the
+tree nets low again and the tree came out slower (runs U4 and U6), so
+rows H1 to H3 and H6 now bear only on that withdrawn code.
 
 ==== ======== ================================================ ============================================== ===================================
 ID   Severity Failing case                                     Fix                                            Covered by
@@ -682,6 +686,12 @@ H4   low      The route comparison passed two routes that gave It fails with exi
               no violation count                                                                              emptied (exit 2)
 H5   low      The make rule's comment gave one iteration fewer Corrected                                      (comment)
               than the routes run (the router counts from 0)
+H6   high     The diode repair after the full clock-first      The checkpoint went through those steps        R8's checkpoint with the closing
+              route stopped on DRT-9419 (the output buffer     (commit 8c8e6ed). The route itself was then    steps wrote the DEF of R6's stage
+              output577 not found by the router) in the        withdrawn for the tree's figures after the     output, on which trial U5 ran
+              stage's session (run R7), and again in a process route stage (commit 88ac776)                   through; no whole stage was run
+              of its own from a checkpoint written before the
+              stage's closing steps (run R8)
 ==== ======== ================================================ ============================================== ===================================
 
 The findings on the ECO's clock repair are given in the following table.

@@ -270,13 +270,18 @@ falls inside a macro is moved to the macro's nearest edge. A root net then
 runs round the macro, and once it is rerouted low its slew at ss reached
 1.07 ns. Roots moved instead to the side of their loads halved those
 crossings but put the wire on the fanout nets, and the latest core_clk sink
-came 1.28 ns later (run U2), so the tree keeps its roots. Instead the stage
-ends by taking the diodes off the tree nets and routing the whole design
-again, clock nets first. The antennas of that route are repaired with
-jumpers first. Tree nets then keep their guides, and the diodes that they
-still need are placed after the detailed route, which joins a diode where
-it stands. On R6's database this left 13 tree nets and 6.8 mm on met1 and
-met2, and no diode on a tree net (run U3).
+came 1.28 ns later (run U2), so the tree keeps its roots.
+
+A route of the whole design again at the end of the stage, clock nets
+first, with the tree nets' diodes taken off and their antennas left to the
+route stage, left 13 tree nets and 6.8 mm on met1 and met2 (run U3). The
+route stage's antenna repair then placed 890 diodes, mostly on tree nets,
+and routed those nets again low (run U4). Before the ECO the core_clk
+insertion at ss was 3.779 ns and the spread of its latest arrivals 0.626
+ns, against 3.697 and 0.564 ns in R6 (run U6), so that route was
+withdrawn. The tree nets take many diodes because the balancing's clkbuf_2
+delay cell, with a gate of 0.213 um2, stands at the end of a long root run.
+Slew misses that the tree leaves are repaired in the ECO (section 6.4).
 
 A fifth attempt at the tree let each gate drive only a few clkbuf_16 beside
 it and split the fanout and root clusters until no buffer above the leaves
@@ -549,6 +554,15 @@ then times each net that it changes on an incremental global route. After
 each pass the fitted estimates of the changed nets and of the nets on
 changed cells are merged into the extraction before the next pass decides
 again (up to three passes). Only new and resized cells move.
+
+Ahead of the data repair, each round repairs the slew and capacitance
+misses of clock nets, which the resizer leaves alone. A clkbuf driver takes
+the next size up, and otherwise a clkbuf_16 goes halfway along the routed
+path to the farthest load and drives the loads beyond it. On R6's route the
+two ungated root nets over the limit were split so, their 11 pins met the
+limit, and core_clk insertion and skew at ss stayed at 3.695 and 0.562 ns
+(run E6). A clkbuf_8 there would have left 0.45 ns on the far half and
+made the insertion 0.12 ns later, on an estimate with the resistance of met1.
 
 The changed nets lose their wires and are routed in a new OpenROAD process,
 since a second detailed route in one session starts from the markers of the

@@ -61,16 +61,19 @@ G1    (none)    global route  +0.135 ns    0.000 ns     +0.053 ns   0          (
 B1    1bd7bcb   global route  +0.219 ns    0.000 ns     +0.053 ns   0          (none)  -            -            E4 to B1 record
 R5    1bd7bcb   global route  +0.257 ns    0.000 ns     +0.053 ns   0          (none)  -            -            E4 to B1 record
 R6    7a13364   sign-off      +0.103 ns    0.000 ns     +0.051 ns   0          0       1,048,225    -            R6 record
-U1    (none)    global route  +0.228 ns    0.000 ns     +0.053 ns   0          (none)  -            -            U1 to E6 record
-U2    (none)    clock tree    (not timed)  (not timed)  (not timed) (no route) (none)  -            -            U1 to E6 record
-U3    eb8ac14   global route  +0.228 ns    0.000 ns     +0.053 ns   0          (none)  -            -            U1 to E6 record
-U4    eb8ac14   route         (not timed)  (not timed)  (not timed) -          0       -            -            U1 to E6 record
-D1    13417ed   route, iter 3 (not timed)  (not timed)  (not timed) -          5,952   -            -            U1 to E6 record
-D2    13417ed   route, iter 3 (not timed)  (not timed)  (not timed) -          5,952   -            -            U1 to E6 record
-E5    (none)    ECO, round 1  +0.103 ns    0.000 ns     +0.045 ns   -          0       -            -            U1 to E6 record
-E6    e8df38a   ECO           +0.103 ns    0.000 ns     +0.045 ns   -          0       -            -            U1 to E6 record
-R7    43e3742   global route  +0.257 ns    0.000 ns     +0.053 ns   0          (none)  -            -            U1 to E6 record
-U5    7310b05   global route  +0.228 ns    0.000 ns     +0.053 ns   0          (none)  -            -            U1 to E6 record
+U1    (none)    global route  +0.228 ns    0.000 ns     +0.053 ns   0          (none)  -            -            U1 to U7 record
+U2    (none)    clock tree    (not timed)  (not timed)  (not timed) (no route) (none)  -            -            U1 to U7 record
+U3    eb8ac14   global route  +0.228 ns    0.000 ns     +0.053 ns   0          (none)  -            -            U1 to U7 record
+U4    eb8ac14   route         (not timed)  (not timed)  (not timed) -          0       -            -            U1 to U7 record
+D1    13417ed   route, iter 3 (not timed)  (not timed)  (not timed) -          5,952   -            -            U1 to U7 record
+D2    13417ed   route, iter 3 (not timed)  (not timed)  (not timed) -          5,952   -            -            U1 to U7 record
+E5    (none)    ECO, round 1  +0.103 ns    0.000 ns     +0.045 ns   -          0       -            -            U1 to U7 record
+E6    e8df38a   ECO           +0.103 ns    0.000 ns     +0.045 ns   -          0       -            -            U1 to U7 record
+R7    43e3742   global route  +0.257 ns    0.000 ns     +0.053 ns   0          (none)  -            -            U1 to U7 record
+U5    7310b05   global route  +0.228 ns    0.000 ns     +0.053 ns   0          (none)  -            -            U1 to U7 record
+R8    7310b05   global route  +0.257 ns    0.000 ns     +0.053 ns   0          (none)  -            -            U1 to U7 record
+U6    8c8e6ed   ECO, round 1  -0.012 ns    (not timed)  +0.027 ns   -          -       -            -            U1 to U7 record
+U7    88ac776   sign-off      +0.103 ns    0.000 ns     +0.045 ns   0          0       1,048,275    -            U1 to U7 record
 ===== ========= ============= ============ ============ =========== ========== ======= ============ ============ ========================
 
 The cell area counts standard cells without taps and fill, and the design
@@ -167,4 +170,10 @@ shown under DRC. E5 is one ECO round with the clock-net repair on R6's ECO
 output, and E6 the whole ECO stage on R6's route; their figures are those
 of the last extraction (hold at ff). R7 is ``make signoff`` from a clean
 clone of 43e3742, stopped by DRT-9419 in its global-route stage; its
-figures are the stage report's after the repair.
+figures are the stage report's after the repair. R8 is the same from
+7310b05, stopped by DRT-9419 in the tree's route of its global-route stage.
+U6 is the ECO of 8c8e6ed on U4's route, stopped after its first round's
+clock repair, with the figures of that round's first extraction. U7 is E6's
+ECO database through the finish, GDS and sign-off stages of 88ac776, whose
+verdict was SIGNOFF PASS; its hold figure is at ff and its cell area
+comes from check-utilization.

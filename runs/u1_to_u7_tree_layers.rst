@@ -1,10 +1,10 @@
 ..
    ===========================================================================
-   u1_to_e6_tree_layers.rst    tree layers, route repeats and ECO clock trials
+   u1_to_u7_tree_layers.rst    tree layers, route repeats and ECO clock trials
    ===========================================================================
 
 ===================================================
-U1 to E6: tree layers, route repeats and clock ECO
+U1 to U7: tree layers, route repeats and clock ECO
 ===================================================
 
 Release 1.0 (run R6) missed the 0.75 ns slew limit at ss on 11 pins of two
@@ -270,11 +270,74 @@ so that the tree's route starts from the database on which U5 ran through.
 Which of the steps keeps the repair from the error was not found. No whole
 run from that commit has been made.
 
-The layout of the new flow through sign-off (U6)
+The new route's tree after the route stage (U6)
+===============================================
+
+Trial U6 took U4's route through the ECO stage of commit 8c8e6ed at 12
+threads. The first round's extraction read the core_clk tree slower and
+wider than R6's. The following table gives its figures before the round's
+repair beside those of R6's route.
+
+================================== ============== ==============
+Figure at the ECO's first          R6's route     U4's route
+extraction                                        (U6)
+================================== ============== ==============
+Setup at ss                        -0.087 ns      -0.012 ns
+Hold at ff                         +0.004 ns      +0.027 ns
+core_clk insertion ss, tt, ff      3.697, 2.083,  3.779, 2.112,
+                                   1.358 ns       1.378 ns
+Spread of the latest core_clk      0.564 ns       0.626 ns
+arrivals at ss
+================================== ============== ==============
+
+The round split two cg_stats root nets at 0.79 and 0.78 ns and warned that
+the insertion rose to 3.784 ns. The spread is over the 0.6 ns target, so
+U6 was stopped there, and the clock-first route at the end of the
+global-route stage was withdrawn (commit 88ac776). The stage is R6's again,
+apart from its tree-layer report, which covers all four clocks. Keeping
+the tree nets' guides through the route stage's antenna rounds, and a
+larger gate than the clkbuf_2 delay cell at the end of a long root run,
+are left to be tried before the route is taken up again.
+
+R6's route through the new ECO and sign-off (U7)
 ================================================
 
-Trial U6 took U4's route, which came from the tree's route of U3 (tree
-nets of core_clk and spi_rx_clk only), through the committed ECO, finish,
-GDS and sign-off stages of commit 8c8e6ed, at 12 threads, with
-``make signoff SIGNOFF_FLAGS=--record`` in a clone of its own. Its figures
-are given below.
+Trial U7 took E6's ECO database, the ECO of commit e8df38a on R6's route,
+through the finish, GDS and sign-off stages and the own checks of commit
+88ac776, with ``make signoff SIGNOFF_FLAGS=--record NUM_THREADS=12`` in a
+clone of its own, whose record was not kept.
+
+Its verdict was SIGNOFF PASS with 29 checks passed, electrical and antenna
+among them (runs/u7_signoff_verdict.txt):
+
+::
+
+   PASS  electrical   19 of 19 items passed, 278 s
+   PASS  slack        45 of 45 items passed, 283 s
+   PASS  drc          3 of 3 items passed, 2148 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS spi4rx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The own checks are given in the following table. check-utilization and
+scan-shift first failed for want of the floorplan database and the scan
+chain report, which the trial's folder did not hold, and passed when run
+again with R6's, from which U7's netlist comes.
+
+==================== ====== ==================================================
+Check                Result Figure
+==================== ====== ==================================================
+check-clocks         FAIL   core_clk insertion 3.695 ns at ss against 3.5 ns;
+                            skew 0.562, 0.342 and 0.226 ns at ss, tt and ff;
+                            gates 1.054 to 1.185 ns at ss; 96.8% gated
+check-clock-slew     pass   worst core_clk pin 0.724 ns at ss
+                            (ungated_leaf_9_delay1/A)
+check-utilization    pass   46.03% at the floorplan, 52.27% routed
+scan-shift           pass   8 chains over 2,757 shifts
+four-state           pass
+==================== ====== ==================================================
+
+U7 is a trial and no release. Its database is R6's route through E6's ECO,
+which ran the ECO scripts of e8df38a, and its route stage was not run from
+88ac776. By the repeats above, a closing run of 88ac776 on this machine
+should give R6's route, and its ECO may differ from E6's, which ran at
+three threads against the flow's 12.

@@ -21,29 +21,39 @@ runs/placed.png.
 
 ## Status
 
-Release 1.0 is made from the closing run R6 at commit 7a13364, and the
-design is not signed off. R6 is `make signoff SIGNOFF_FLAGS=--record
-NUM_THREADS=12` from a clean clone of 7a13364 beside the working checkout,
-run from synthesis to the own checks with the clone unchanged (record in
-runs/r6_closing.rst). Its verdict is SIGNOFF FAIL with 27 checks passed,
-and the release run on its database (`signoff run --release`) is SIGNOFF
-FAIL with 28 passed. The RTL is frozen at commit d6ba521, and the die is
-fixed at 2,869 x 1,913 um. The hand-off views of R6 are built by `make
-views-out ROUTED=<R6's build folder> RUN=R6` and read back
-(runs/r6_views_readback.txt).
+Release 1.0, made from the closing run R6 at commit 7a13364, is the current
+release, and the design is not signed off. R6 is `make signoff
+SIGNOFF_FLAGS=--record NUM_THREADS=12` from a clean clone of 7a13364 beside
+the working checkout (record in runs/r6_closing.rst). Its verdict is SIGNOFF
+FAIL with 27 checks passed, and the release run on its database (`signoff
+run --release`) is SIGNOFF FAIL with 28 passed. The RTL is frozen at commit
+d6ba521, and the die is fixed at 2,869 x 1,913 um. The hand-off views of R6
+are built by `make views-out ROUTED=<R6's build folder> RUN=R6` and read
+back (runs/r6_views_readback.txt).
+
+Release 1.1 is not made. Its closing runs R7 (commit 43e3742) and R8
+(7310b05) both stopped in the global-route stage on DRT-9419, in a
+clock-first route of the tree at the end of that stage. That route was then
+withdrawn, since trials showed that the route stage undoes it and that the
+tree comes out slower. The flow of this commit is R6's through the detailed
+route, with the ECO's repair of clock nets added. Trial U7 took R6's route
+through that ECO (trial E6), the finish and GDS stages and `make signoff`,
+and its verdict was SIGNOFF PASS with 29 checks passed
+(runs/u7_signoff_verdict.txt). U7 is a trial on R6's route and no
+release, and no closing run of this flow has been made.
 
 What is closed and what is not, check by check:
 
-| Check | R6 | Cause |
-|---|---|---|
-| Timing (slack) | passed, all 45 items; setup +0.103 ns at ss, hold +0.051 ns at ff | |
-| LVS, DRC, routing, IR, power and 21 more | passed | |
-| Antenna | no net over the ratio; failed only because the pending row of R4a's two nets had nothing under it, and that row is now removed | |
-| Electrical | open: 11 pins over 0.75 ns of slew at ss | two ungated root nets of the core_clk tree, one of them routed 682 um on met1 along an SRAM edge, each with about 20 diodes; the ECO repairs no clock net |
-| Record | runs/signoff.csv renewed by R6 | |
-| check-clocks (own) | failed: core_clk insertion 3.697 ns at ss against 3.5 ns; skew 0.564 ns now met | the gate stage and cg_fifo's far sinks, after five attempts |
-| check-clock-slew (own) | failed: the same 11 pins | as electrical |
-| check-utilization, scan-shift, four-state (own) | passed | |
+| Check | Release 1.0 (R6) | Trial U7 (R6's route, this ECO) | Cause |
+|---|---|---|---|
+| Timing (slack) | passed, all 45 items; setup +0.103 ns at ss, hold +0.051 ns at ff | passed, all 45 items; setup +0.103 ns, hold +0.045 ns | |
+| Electrical | open: 11 pins over 0.75 ns of slew at ss | passed, 19 of 19 | R6: two ungated root nets of the core_clk tree, routed round an SRAM largely on met1, each with about 20 diodes, which the ECO did not repair. The ECO now splits such a net with a clkbuf_16 |
+| Antenna | no net over the ratio; failed only on a stale pending row, since removed | passed | |
+| LVS, DRC, routing, IR, power and 21 more | passed | passed | |
+| Record | runs/signoff.csv renewed by R6 | recorded in the trial's clone only | |
+| check-clocks (own) | failed: core_clk insertion 3.697 ns at ss against 3.5 ns; skew 0.564 ns met | failed: 3.695 ns; skew 0.562 ns met | the gate stage and cg_fifo's far sinks, after five attempts |
+| check-clock-slew (own) | failed: the same 11 pins | passed, worst 0.724 ns at ss | as electrical |
+| check-utilization, scan-shift, four-state (own) | passed | passed (utilization and scan-shift with R6's floorplan and chain report) | |
 
 ## Closing run R6
 
@@ -103,41 +113,105 @@ diodes widened a FIRM channel flop onto its tap. That fix, one for the
 ECO's second round (RSZ-0074 on nets whose global route misses a pin) and
 the fixes of the review are in commit 7a13364, the commit of run R6.
 
+## Changes since release 1.0
+
+The flow of commit 88ac776 differs from R6's in the ECO, in two reports and
+in one new test, each tried on copies of R6's databases (record in
+runs/u1_to_u7_tree_layers.rst, design review section 13):
+
+| Change | Trial | Measured |
+|---|---|---|
+| ECO repairs slew and capacitance misses on clock nets: a clkbuf driver one size up, else a clkbuf_16 halfway along the routed path that drives the loads beyond | E5 (one round on R6's ECO output), E6 (the whole ECO stage on R6's route) | E6: the two ungated root nets split, 11 slew pins at ss to 0, 30 cells in all, setup +0.103 ns at ss, hold +0.045 ns at ff, core_clk insertion 3.695 ns and spread 0.562 ns at ss (R6: 3.697, 0.564) |
+| Tree-layer report of the global-route stage over all four clocks, with the diodes on tree nets, after the first route and at the end | R7, R8 | as R6 up to the stage's end: 44 nets and 9.7 mm on met1 and met2 after the first route, 93 nets and 22.7 mm and 866 diodes on 212 tree nets at the end |
+| `make route-repeat`: two detailed routes of one global-route database, compared iteration by iteration and net by net | D1, D2 on R6's global route | identical counts (56,039, 28,780, 25,962, 5,952), identical wires on all 78,748 nets, equal to R6's own route |
+
+Two changes were tried and withdrawn. Roots of the ungated tree that fall
+inside an SRAM were moved to their loads' side of it (U2): the roots with
+a load across a macro fell from 190 to 90 of 347, but the latest core_clk
+sink came 1.28 ns later, so the tree keeps its roots. The whole design was
+routed again clock-first at the end of the global-route stage, without
+diodes on tree nets (U1, U3): that left 13 tree nets and 6.8 mm on met1
+and met2 against 57 nets and 17.6 mm. But the route stage's antenna repair
+then put 890 diodes on them and routed them low again (U4), and the
+ECO's first extraction read core_clk at 3.779 ns with a spread of 0.626 ns
+(U6). Closing runs R7 (43e3742) and R8 (7310b05) of that flow both stopped
+in its global-route stage on DRT-9419 in the diode repair after that
+route (runs/r7_grt_stop.txt, runs/r8_grt_tree_stop.txt).
+
+## What a rebuild should give
+
+The flow repeats itself on one machine at a fixed thread count. R7's and
+R8's stages up to the clock tree wrote the same DEF as R6's, their
+global-route stages gave R6's figures to the micron, and two detailed
+routes of R6's global-route database (D1, D2, 12 threads, AMD EPYC with 15
+cores, OpenROAD 26Q2, Yosys 0.69) gave the same counts and wires as each
+other and as R6. A rebuild of release 1.0 on another machine, from a clean
+clone of a5dbf89 with NUM_THREADS=12, parted from R6 at the first iteration
+of the detailed route, though its global route gave the same figures:
+
+| Figure | R6 | Rebuild of a5dbf89 |
+|---|---|---|
+| global-route stage: wire, setup at ss after repair and after antennas, diodes | 7,661,663 um, +0.257, +0.236 ns, 1,747 | the same |
+| detailed route: first iteration, iterations to 0 | 56,039, 14 | 55,715, 21 |
+| route stage's antenna rounds: nets (diodes); diodes after the stage | 228 (307), 17 (40), 4 (14); 2,108 | 239 (337), 15 (61); 2,145 |
+| ECO: cells changed | 28 | 31 |
+| setup at ss, hold at ff (sign-off) | +0.103, +0.051 ns | +0.067, +0.051 ns |
+| slew pins over 0.75 ns at ss | 11, two ungated root nets | 17, three ungated root nets |
+| verdict | SIGNOFF FAIL, 27 passed | SIGNOFF FAIL, 28 passed; record failed (8,778 excepted endpoints against 8,774 recorded) |
+| core_clk insertion, skew at ss; gate arrivals | 3.697, 0.564 ns; 1.054 to 1.185 ns | 3.694, 0.569 ns; 1.049 to 1.180 ns |
+
+Whether that parting came from the global-route database, in something
+that its reports do not show, or from the router on the other processor
+was not settled, since that database was not available here. A rebuild on
+a machine of this kind at 12 threads should therefore give the recorded
+figures exactly, and one elsewhere a route that can part after the global
+route by about as much as the table shows. The sign-off record check then
+fails on such a rebuild until it is recorded anew (`SIGNOFF_FLAGS=--record`).
+
 ## What is open
 
-- Slew at ss: 11 pins over 0.75 ns on two ungated root nets of the core_clk
-  tree and their diodes. The global route put one of them 682 um on met1
-  along an SRAM edge (1.07 ns), and the other reads 0.87 ns. Assigning the
-  clock nets first held the first global route to 12 tree nets on met1 and
-  met2, but the incremental routes of balancing, repair and antenna repair
-  assign each rerouted tree net after the signals. R6's stage ended with
-  16.9 mm of core_clk tree wire on met1 and met2 (R4: 14.5 mm), and its
-  route with 31.9 mm (R4: 26.9 mm). The ECO repairs no clock net.
-- core_clk insertion at ss: 3.697 ns against 3.5 ns. The skew is met
-  (0.564 ns) since the leaves are balanced to 0.25 ns at global route.
-  Five attempts are recorded (R2's tree; the root share of runs X1 to X8;
-  balancing on the fitted global-route estimate; a rule of double spacing
-  that overflowed global routing; light stages below each gate, runs L1
-  to L7, G1 and G2, which read 3.576 ns at global route). The sdlclkp_4
-  gate and cg_fifo's far sinks, about 1,100 um away, set the floor.
-- The route stage's antenna rounds still route in the stage's own session,
-  so each round starts from the markers of the route before it. R6's first
-  round took 28 minutes from 7,781 violations. Only the ECO's routes run in
-  new processes.
-- The estimate at global route read 0.32 ns more setup at ss than R6's
-  extraction of its route (R4: 0.35 ns). The setup margin is 0.40 ns, but
-  the stage's repair only resizes and reached +0.257 ns, so the ECO still
-  repairs the rest (28 cells in R6).
+- Release 1.1 is not made. Its closing run, `make signoff
+  SIGNOFF_FLAGS=--record NUM_THREADS=12` from a clean clone of a commit of
+  this flow, takes about 3 h 20 min and was not run after R7 and R8
+  stopped. By the repeats above it should give R6's databases up to the
+  detailed route and an ECO like E6's.
+- Tree nets on met1 and met2: the incremental routes of the global-route
+  stage leave 57 tree nets and 17.6 mm there (R6), and the route stage's
+  antenna repair routes every tree net that gets a diode again, after the
+  signals. A clock-first route at the end of the stage did not survive the
+  route stage (U4). Keeping the tree nets' guides through the route stage's
+  antenna rounds is still to be tried.
+- Diodes on tree nets: 968 on 228 tree nets in R6's route, up to 78 on one
+  (cg_stats_root_5_clk). The balancing puts a clkbuf_2 delay cell (gate
+  0.213 um2) at the end of long root runs, which the kit's antenna ratios
+  allow about 50 um of met3 or met4 without a diode and about 370 um with
+  one. Jumpers cannot go above met4. A larger gate there, or a clock buffer
+  that splits the run, is still to be tried.
+- The roots of the ungated tree stand on the far side of an SRAM from their
+  loads (190 of R6's 347 roots have a load across a macro), because a root
+  that falls inside a macro goes to its nearest edge. Moving them to the
+  loads' side made the tree 1.28 ns slower (U2).
+- core_clk insertion at ss: 3.697 ns in R6 against 3.5 ns, after five
+  attempts (R2's tree; the root share of runs X1 to X8; balancing on the
+  fitted global-route estimate; a rule of double spacing that overflowed
+  global routing; light stages below each gate, runs L1 to L7, G1 and G2).
+  The sdlclkp_4 gate and cg_fifo's far sinks, about 1,100 um away, set the
+  floor.
+- The route stage's antenna rounds still route in the stage's own session
+  (R6's first round took 28 minutes), and the global-route repair only
+  resizes and reached +0.257 ns at ss against its 0.40 ns margin.
+- tool: the ECO's incremental global routes still write their congestion
+  report into the working folder under a stray name when they end with
+  congestion, although each names its report file. In trial E6 one file was
+  named after a Tcl command (`global_route -start_incremental`) and one had
+  control characters for a name, which suggests that the router keeps the
+  name by reference. The report's content is right.
 - The stated idle lookup latency (interface specification section 5.4) is
   not tested as an absolute figure: the ports show a lookup's cycle only
   against another lookup or a register write (design review row V3).
 - The Liberty models carry no derates, so a parent timing the models must
   keep the margin that the model-against-flat table shows (0.344 ns on
   egr_ready input setup at ss in R6, runs/r6_model_vs_flat.txt).
-- The flow scripts of this commit differ from R6's in one place: the ECO's
-  incremental global routes name their congestion report, since without
-  one the router wrote it into the checkout under a control character for
-  a name. R6 itself left such a file in its clone.
 - The block is 1.66 times the planned cell count (record of run S0), and
   its cell area grew from 0.712 mm2 at the floorplan to 1.048 mm2 routed
   in R6 (runs/r6_cell_area.txt).
