@@ -156,7 +156,18 @@ proc split_diode_nets {limit} {
             lappend near $best
             odb::dbInst_destroy $diode
         }
-        lappend loads {*}[lsort -unique $near]
+        # The loads go in the order of their names. A handle's string holds
+        # its address, so a sort of the handles themselves changes from run
+        # to run: in run R9, antenna_buffer_184 and 185 of one net took each
+        # other's places against R6, and the first iteration of its detailed
+        # route read 55,999 violations against R6's 56,039.
+        set keyed [dict create]
+        foreach iterm $near {
+            dict set keyed "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm
+        }
+        foreach key [lsort [dict keys $keyed]] {
+            lappend loads [dict get $keyed $key]
+        }
     }
     foreach iterm $loads {
         buffer_beside $iterm
