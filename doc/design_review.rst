@@ -722,3 +722,33 @@ Z5   low      The round ended as clean when the func figures   A round is clean 
 Z6   low      The slew of each half on a met1 estimate was     A half that would miss the limit on met1 gets  not run (both halves met it on R6's
               printed but not compared with the limit          a WARNING line                                 database)
 ==== ======== ================================================ ============================================== ===================================
+
+Run R9 showed that the global-route stage did not always repeat itself.
+The fix was read afterwards on copies of R9's global-route database, with
+split_diode_nets run in seven processes of one thread each, on a made-up
+net of three loads and six diodes and on the real data at limits of one
+and four diodes, and the stage scripts were searched for other orders
+taken from handles or from Python sets. No whole stage was run for the
+review. The findings are given in the following table.
+
+==== ======== ================================================ ============================================== ===================================
+ID   Severity Failing case                                     Fix                                            Covered by
+==== ======== ================================================ ============================================== ===================================
+H7   high     split_diode_nets took the loads of one net in    The loads are taken in the order of their pin  the global-route stages of trial K1
+              the order of lsort over their handles, whose     names (commit d6254b7)                         and of run R10 from the same
+              strings hold the address, written lowest byte                                                   clock-tree database wrote the same
+              first, so the buffer names changed from run to                                                  DEF; seven one-thread processes of
+              run. Run R9's global-route database differed                                                    the procedure on a copy of R9's
+              from R6's in antenna_buffer_184 and 185 alone,                                                  database gave five different buffer
+              which had swapped places, and its detailed route                                                lists before the fix and one after
+              read 55,999 violations at the first iteration
+              against R6's 56,039
+H8   low      The check of the abstract's openings walked a    The layers are walked in sorted order          five runs with PYTHONHASHSEED 1 to
+              set of layer names, whose order follows Python's                                                5 gave five orders before the fix;
+              per-process string hash, so which ten faults it                                                 not run after it
+              printed could change between runs (report only)
+H9   low      buffer_beside does not check that the new cell   Not changed, since the stage starts from the   a copy of R9's global-route
+              and net were made: on a database that already    clock-tree database, which holds no such cell, database with the count reset
+              holds antenna_buffer_1, the load is left         and keeps one count a session                  (ODB-0440)
+              disconnected and the stage stops on ODB-0440
+==== ======== ================================================ ============================================== ===================================

@@ -316,42 +316,44 @@ and cg_stats 4, 29 and 114. The ungated groups have 5, 37 and 95, and
 spi_rx_clk has 8, 64 and 234.
 
 Timed on the extracted parasitics of the sign-off run of the closing run
-R6, which builds this tree with the balancing to 0.25 ns, the gate clock
+R10, which builds this tree with the balancing to 0.25 ns, the gate clock
 pins are at the latencies given in the following table, in ns after the
 core_clk port.
 
 =========== =============== =============== =============== ===================
 Gate        ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95    Enable setup at ss
 =========== =============== =============== =============== ===================
-cg_pack     1.126           0.651           0.438           4.048
-cg_fifo     1.087           0.630           0.420           4.122
-cg_egress   1.054           0.605           0.404           2.978
-cg_lookup   1.185           0.689           0.462           4.318
-cg_stats    1.110           0.642           0.430           2.519
+cg_pack     1.127           0.651           0.438           4.003
+cg_fifo     1.087           0.630           0.420           4.112
+cg_egress   1.053           0.605           0.404           2.958
+cg_lookup   1.184           0.689           0.461           4.337
+cg_stats    1.105           0.638           0.427           2.459
 =========== =============== =============== =============== ===================
 
 The insertion and skew of each clock over its flops and SRAM clock pins in
-run R6 are given in the following table, in ns. 96.8% of core_clk flops
+run R10 are given in the following table, in ns. 96.8% of core_clk flops
 (10,428 of 10,769) are behind a gate.
 
 =========== =============== =============== ===============
 Clock       ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
 =========== =============== =============== ===============
-core_clk    3.697, 0.564    2.083, 0.346    1.358, 0.203
-spi_rx_clk  1.965, 0.243    1.116, 0.136    0.744, 0.082
-line_clk    1.759, 0.098    1.017, 0.058    0.690, 0.042
+core_clk    3.680, 0.551    2.071, 0.334    1.374, 0.220
+spi_rx_clk  1.970, 0.244    1.117, 0.134    0.746, 0.083
+line_clk    1.757, 0.095    1.015, 0.056    0.689, 0.041
 =========== =============== =============== ===============
 
-core_clk misses its insertion target at ss by 0.197 ns (run R4a: 3.725 ns
-with 0.622 ns of skew). The skew is met since the tighter balancing. A rule
+core_clk misses its insertion target at ss by 0.180 ns (run R6: 3.697 ns
+with 0.564 ns of skew). The skew is met since the tighter balancing. A rule
 of double spacing on the nets above the leaves or above the roots, to cut
 their coupling, overflowed global routing and was dropped (runs N1 and N2).
 
-The pins of the clock tree stay within 0.75 ns of slew at tt and ff. At ss
-11 pins on two ungated root nets and their diodes exceed it, at up to
-1.070 ns. The global route took one of these nets 682 um along met1 beside
-an SRAM, and each carries about 20 diodes. The SCE pins of the gates were
-not read apart in R6 (R4a: 0.044 ns at most).
+The pins of the clock tree stay within 0.75 ns of slew at every corner in
+R10, 0.671 ns at worst at ss, and the gates' SCE pins within 0.047 ns. Two
+ungated root nets, ungated_root_7_clk and ungated_root_8_clk, are driven
+from the east edge of an SRAM slice, and their loads lie west of it. The
+route took each round the macro with about 800 um of met1, and the
+extraction of the route read 11 pins on them and their diodes at up to
+1.066 ns. The ECO split both nets with a clkbuf_16 (section 6.4).
 
 4. Crossings
 ============
@@ -561,7 +563,8 @@ the next size up, and otherwise a clkbuf_16 goes halfway along the routed
 path to the farthest load and drives the loads beyond it. On R6's route the
 two ungated root nets over the limit were split so, their 11 pins met the
 limit, and core_clk insertion and skew at ss stayed at 3.695 and 0.562 ns
-(run E6). A clkbuf_8 there would have left 0.45 ns on the far half and
+(run E6). On R10's route the same two nets were split, and core_clk went
+from 3.767 to 3.680 ns with its spread from 0.637 to 0.551 ns. A clkbuf_8 there would have left 0.45 ns on the far half and
 made the insertion 0.12 ns later, on an estimate with the resistance of met1.
 
 The changed nets lose their wires and are routed in a new OpenROAD process,

@@ -309,7 +309,7 @@ for inst in block.getInsts():
         master_layers[master.getName()] = used
     box = inst.getBBox()
     rect = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
-    for on_layer in master_layers[master.getName()] & set(holes):
+    for on_layer in sorted(master_layers[master.getName()] & set(holes)):
         if any(overlap(rect, hole) for hole in holes[on_layer]):
             faults.append((inst.getName(), on_layer, rect))
 

@@ -74,6 +74,9 @@ U5    7310b05   global route  +0.228 ns    0.000 ns     +0.053 ns   0          (
 R8    7310b05   global route  +0.257 ns    0.000 ns     +0.053 ns   0          (none)  -            -            U1 to U7 record
 U6    8c8e6ed   ECO, round 1  -0.012 ns    (not timed)  +0.027 ns   -          -       -            -            U1 to U7 record
 U7    88ac776   sign-off      +0.103 ns    0.000 ns     +0.045 ns   0          0       1,048,275    -            U1 to U7 record
+R9    6aa8962   route, iter 0 +0.257 ns    0.000 ns     +0.053 ns   0          55,999  -            -            R9, R10 record
+K1    d6254b7   global route  +0.257 ns    0.000 ns     +0.053 ns   0          (none)  -            -            R9, R10 record
+R10   d6254b7   sign-off      +0.082 ns    0.000 ns     +0.051 ns   0          0       1,048,164    -            R9, R10 record
 ===== ========= ============= ============ ============ =========== ========== ======= ============ ============ ========================
 
 The cell area counts standard cells without taps and fill, and the design
@@ -177,3 +180,10 @@ clock repair, with the figures of that round's first extraction. U7 is E6's
 ECO database through the finish, GDS and sign-off stages of 88ac776, whose
 verdict was SIGNOFF PASS; its hold figure is at ff and its cell area
 comes from check-utilization.
+R9 is ``make signoff`` from a clean clone of 6aa8962, stopped by hand after
+the first iteration of its detailed route, whose count is shown under DRC;
+its other figures are the global-route stage report's after the repair.
+K1 is the global-route stage of d6254b7 run alone on R9's clock-tree
+database, with the same figures. R10 is ``make signoff`` from a clean clone
+of d6254b7, the closing run of release 1.1, recorded in runs/signoff.csv;
+its hold figure is at ff and its cell area comes from make cell-area.

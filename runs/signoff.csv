@@ -2,16 +2,16 @@ name,figure,value
 spi4rx,bench_cycles,11441
 spi4rx,bench_egress_entries_per_kcycle,1000
 spi4rx,bench_lookups_per_kcycle,1000
-spi4rx,cell_area_um2,1.04823e+06
+spi4rx,cell_area_um2,1.04816e+06
 spi4rx,core_area_um2,5.38533e+06
 spi4rx,die_area_um2,5.4884e+06
-spi4rx,excepted_endpoints,8774
+spi4rx,excepted_endpoints,8776
 spi4rx,exceptions,23
-spi4rx,hold_slack_ns,0.050653
+spi4rx,hold_slack_ns,0.05104
 spi4rx,max_delays_ns,13.333
 spi4rx,period_ns,13.333
-spi4rx,power_mw,146.684
-spi4rx,setup_slack_ns,0.103023
+spi4rx,power_mw,146.654
+spi4rx,setup_slack_ns,0.08178
 spi4rx,synth_cells,59689
-spi4rx,timed_endpoints,97771
-spi4rx,wire_length_um,6.11623e+06
+spi4rx,timed_endpoints,97772
+spi4rx,wire_length_um,6.11462e+06
