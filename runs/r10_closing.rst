@@ -150,7 +150,9 @@ lines of the checks that took longest and the verdict):
 
 Setup is +0.082 ns at ss and hold +0.051 ns at ff. The release run on the
 same database (``signoff run --release``, at eight threads, started once
-the record was written, runs/r10_release_verdict.txt) ended @@RELEASE@@.
+the record was written, runs/r10_release_verdict.txt) ended SIGNOFF PASS
+with 30 passed, the record check against R10's renewed runs/signoff.csv
+among them.
 
 The own checks of ``make signoff`` on the final database read the
 following, so ``make signoff`` ended with exit 2 on check-clocks:
