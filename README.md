@@ -25,15 +25,15 @@ Release 1.1 is made from the closing run R10 at commit d6254b7. R10 is
 `make signoff SIGNOFF_FLAGS=--record NUM_THREADS=12` from a clean clone of
 d6254b7 beside the working checkout, on this machine (AMD EPYC, 15 cores,
 OpenROAD 26Q2, Yosys 0.69), and its record is runs/r10_closing.rst. Its
-verdict is SIGNOFF PASS with 29 checks passed (runs/r10_signoff_verdict.txt),
-and the release run on its database (`signoff run --release`) is
-SIGNOFF PASS with 30 checks passed, the record among them (runs/r10_release_verdict.txt). The project's own
-check-clocks still fails on core_clk insertion at ss (3.680 ns against
-3.5 ns), a listed miss in signoff/pending, so `make signoff` ends with
-exit 2. The RTL is frozen at commit d6ba521, and
-the die is fixed at 2,869 x 1,913 um. The hand-off views of R10 are built
-by `make views-out ROUTED=<R10's build folder> RUN=R10` and read back
-(runs/r10_views_readback.txt).
+verdict is SIGNOFF PASS with 29 checks passed
+(runs/r10_signoff_verdict.txt), and the release run on its database
+(`signoff run --release`) is SIGNOFF PASS with 30 checks passed, the record
+among them (runs/r10_release_verdict.txt). The project's own check-clocks
+still fails on core_clk insertion at ss (3.680 ns against 3.5 ns), a listed
+miss in signoff/pending, so `make signoff` ends with exit 2. The RTL is
+frozen at commit d6ba521, and the die is fixed at 2,869 x 1,913 um. The
+hand-off views of R10 are built by `make views-out ROUTED=<R10's build
+folder> RUN=R10` and read back (runs/r10_views_readback.txt).
 
 Run R9, the same command from a clean clone of 6aa8962, was stopped by hand
 in its detailed route. Its global-route database differed from R6's in the
