@@ -451,7 +451,7 @@ Address Name                      Access Reset          Contents
 0x01    STATUS                    RO                    [0] receiver in sync, [1] flow table sweep running
 0x02    CHANNEL_ENABLE            RW     0x0000FFFF     [15:0] one bit for each line channel
 0x03    FLOW_TIMEOUT              RW     0x00100000     [31:0] flow timeout in core_clk cycles
-0x04    LEVELS                    RW     0x00003010     [6:0] HUNGRY_LEVEL, [14:8] SATISFIED_LEVEL
+0x04    LEVELS                    RW     0x00001410     [6:0] HUNGRY_LEVEL, [14:8] SATISFIED_LEVEL
 0x10+p  PACKETS[p]                RC     0              packets of port p sent at egress
 0x18+p  BAD_PACKETS[p]            RC     0              packets of port p sent with egr_err
 0x20+p  DROPPED[p]                RC     0              packets of port p that lost data at the port FIFO

@@ -30,7 +30,7 @@ package spi4rx_model_pkg;
   localparam logic [31:0] ID_VALUE             = 32'h5350_3432;
   localparam logic [31:0] CHANNEL_ENABLE_RESET = 32'h0000_FFFF;
   localparam logic [31:0] FLOW_TIMEOUT_RESET   = 32'h0010_0000;
-  localparam logic [31:0] LEVELS_RESET         = 32'h0000_3010;
+  localparam logic [31:0] LEVELS_RESET         = 32'h0000_1410;
 
   typedef enum int {ACCESS_NONE, ACCESS_RO, ACCESS_RW, ACCESS_RC} access_t;
 

@@ -67,6 +67,6 @@ package spi4rx_pkg;
   localparam logic [15:0] CHANNEL_ENABLE_RESET  = 16'hFFFF;
   localparam logic [31:0] FLOW_TIMEOUT_RESET    = 32'h0010_0000;
   localparam logic [6:0]  HUNGRY_LEVEL_RESET    = 7'd16;
-  localparam logic [6:0]  SATISFIED_LEVEL_RESET = 7'd48;
+  localparam logic [6:0]  SATISFIED_LEVEL_RESET = 7'd20;
 
 endpackage
