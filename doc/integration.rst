@@ -245,8 +245,12 @@ given in the design plan, section 3.2.
 6. Resets
 =========
 
-Each reset is asserted asynchronously and released through a synchronizer
-in every domain that it reaches. The minimum low time of each reset is given
+core_rst_n, line_rst_n and mgmt_rst_n are asserted asynchronously in their own
+clock domains. spi_rst_n in both domains that it reaches, and core_rst_n in
+the spi_rx_clk domain, are sampled on the clock of the domain, so those clocks
+must run during the reset. Each reset is released through a synchronizer. A
+pulse of spi_rst_n while spi_rx_clk is stopped therefore resets only the core
+side of the crossing FIFO. The minimum low time of each reset is given
 in the following table, with the clocks that must run during it.
 
 =========== ========== ============================

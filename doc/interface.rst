@@ -124,7 +124,8 @@ Bits   Field   Meaning
 ====== ======= ===================================================================
 
 The idle control word is 0x000F. The training control word is 0x0FFF and the
-training data word is 0xF000.
+training data word is 0xF000. A control word with TYPE 0, EOPS 00, SOP 0 and
+ADR 0xFF is a training control word, whatever its DIP4 code.
 
 2.2 Bursts and packets
 ----------------------
@@ -161,7 +162,8 @@ EOPS other than 00 with no burst to end               the EOPS field is ignored
 SOP 1 on an idle control word (TYPE 0)                the SOP field is ignored
 ===================================================== ====================================================
 
-A discarded burst changes the state of no port. A port that has no open
+A discarded burst changes the state of no port, and the control word that
+ends it counts no protocol error for its EOPS. A port that has no open
 packet discards data until its next SOP. After a DIP-4 error or a loss of
 sync the open packets are ended, and a later burst with SOP 0 on such a port
 is a protocol error. After a core reset or a dropped group such a burst is
@@ -196,7 +198,7 @@ training control words.
 A control word whose DIP-4 code is wrong is counted in DIP4_ERRORS and is
 otherwise ignored. Its EOPS, SOP and ADR fields have no effect. All open
 packets then end bad at once, and the data words that follow, up to the next
-control word, are discarded. Each port discards data until its next SOP.
+control word, are discarded without a protocol error. Each port discards data until its next SOP.
 
 2.4 Training and sync
 ---------------------
@@ -211,7 +213,8 @@ The receiver is out of sync after spi_rst_n and accepts no data while out of
 sync. It enters sync after 16 consecutive control words with correct DIP-4
 codes, training control words included. A sender that answers status 11 with
 training thus brings the receiver into sync. The control word that completes
-the count is processed as in sync, and its burst is accepted. The receiver
+the count is processed as in sync with no burst open, and its burst is
+accepted. The receiver
 loses sync after 4 consecutive control words with wrong codes. Each loss of
 sync is counted in SYNC_LOSSES, and all open packets then end bad. An spi
 reset is not counted as a loss of sync. A core reset does not change the
@@ -220,10 +223,11 @@ sync state, and the receiver goes on checking DIP-4 codes and sync during it.
 2.5 Crossing FIFO overflow
 --------------------------
 
-Each group that holds data or ends a packet is passed to the core clock domain
-through a crossing FIFO of DEPTH groups. A group that finds the crossing FIFO
-full is dropped and counted in XFIFO_DROPS. Its control words still act on
-the state of the receiver.
+Each group that holds data words that a port accepts, or that ends a packet,
+is passed to the core clock domain through a crossing FIFO of DEPTH groups
+(8 as built). A group that finds the crossing FIFO full is dropped and
+counted in XFIFO_DROPS. Its control words still act on the state of the
+receiver.
 
 A packet belongs to a group by its data words and close records. A packet
 whose last data word was in the previous group, with only its closing
@@ -244,8 +248,19 @@ the full SPI-4.2 rate of 16 bytes per spi_rx_clk cycle, packets of 20 bytes or
 more, sent in bursts of a multiple of 16 bytes except for each packet's last,
 with one control word between bursts, make at most about 1.46 entries per
 spi_rx_clk cycle. They are carried without loss while egr_ready is high and
-the sender respects stat_fifo. Note that 20-byte packets can raise the forced
-status for a cycle now and then, without loss.
+the sender respects stat_fifo. Note that such traffic on several ports can
+raise the forced status for up to four cycles now and then, without loss.
+
+A sender respects stat_fifo when, from the second spi_rx_clk edge after the
+edge at which it first samples 10 for a port, the groups that it presents
+hold no data word for that port until it samples 00 or 01 again. A burst
+that is cut short ends with a control word with EOPS 00. The port's code
+shows 10 at most 23 spi_rx_clk cycles after the last word of the entry that
+brings F to SATISFIED_LEVEL is at the pins, and up to 38 more entries (42 at
+DEPTH 16) can then reach the port FIFO, also while egress sends nothing from
+the port. The promise therefore holds for a SATISFIED_LEVEL of 25 or less (21
+or less at DEPTH 16). Each further cycle that a sender takes to stop adds up to 1.5
+entries, for which SATISFIED_LEVEL must be lowered.
 
 Shorter packets or shorter bursts can make more entries per group than the
 port FIFOs take. The crossing FIFO then fills, and all ports show satisfied
@@ -267,16 +282,21 @@ Code   Name        Shown when
 11     no sync     on every port while the receiver is out of sync
 ====== =========== ===============================================================
 
+F does not count the up to 15 entries that the scheduler has read and egress
+has not yet sent.
+
 All ports show 11 while the receiver is out of sync, which includes
 spi_rst_n. Otherwise all ports show 10 during a core reset and while the
 crossing FIFO holds DEPTH - 3 groups or more, as its write side counts them.
-This forced status is a warning and not a guarantee. About nine groups are
+stat_fifo shows 10 by the third spi_rx_clk edge after core_rst_n asserts, and
+the codes of F again within 24 spi_rx_clk cycles after it rises. This forced status is a warning and not a guarantee. About nine groups are
 on their way between the pins and the FIFO when it shows. A sender of
 packets below the entry rate of section 2.6 can therefore lose groups
 although it respects stat_fifo.
 
 The status is sent continuously from the core clock domain. A change of F or
-of a level register reaches stat_fifo within 16 spi_rx_clk cycles. After
+of a level register reaches stat_fifo within 16 spi_rx_clk cycles. A change of
+sync reaches stat_fifo within 16 spi_rx_clk cycles and STATUS[0] within 20. After
 either reset ends the current status is sent again, whatever the state of
 the handshake was.
 
@@ -295,7 +315,9 @@ to another port only after an entry with egr_eop. egr_sop marks the first
 entry and egr_eop the last, and a single-entry packet has both. egr_port and
 egr_chan hold the same value on all entries of a packet. Each entry but the
 last holds 16 bytes. The last holds 1 to 16 bytes, or 0 when the packet ends
-bad with no bytes left to carry. egr_bytes is 0 only together with egr_eop
+bad with no bytes left to carry. A packet that ends bad right after a full
+entry ends with that entry or with a zero-byte entry after it, either being
+allowed. egr_bytes is 0 only together with egr_eop
 and egr_err. Unused bytes of an entry are zero. egr_err is high only on an
 EOP entry of a bad packet.
 
@@ -325,15 +347,18 @@ increasing port order from the port after the last one served. It starts
 with port 0 after a core reset, and leaves no idle cycle between packets
 while ports are eligible. The port of an open packet sends each entry as it
 arrives. With egr_ready high and the port FIFOs backlogged the block sends
-one entry per core_clk cycle. An entry leaves egress no sooner than 12
-core_clk cycles after it is written to its port FIFO.
+one entry per core_clk cycle. For traffic within the entry rate of section
+2.6, an entry is written to its port FIFO within 30 core_clk cycles of its
+last word at the pins. An entry leaves egress no sooner than 12 core_clk
+cycles after it is written to its port FIFO.
 
 4.3 Port FIFO overflow
 ----------------------
 
 Each port FIFO holds 64 entries, and the last slot is kept for an entry that
 closes a packet bad. A data entry that finds its port FIFO holding 63 entries
-or more is dropped. If its packet has entries in the FIFO, the packet ends bad
+or more is dropped. An entry that starts a packet is a data entry, also when
+it closes the packet bad. If its packet has entries in the FIFO, the packet ends bad
 with a zero-byte entry, and the rest of the packet is discarded. If the dropped
 entry is the packet's first, the packet is lost whole. In both cases the port
 discards data until its next SOP, and the packet is counted once in the port's
@@ -432,7 +457,9 @@ the lookup is made 1 to 64 cycles before that edge.
 
 After a core reset the flow table is cleared by a sweep of 512 core_clk
 cycles. No entry leaves egress during the sweep. The first packet therefore
-leaves no sooner than 520 core_clk cycles after core_rst_n rises.
+leaves no sooner than 520 core_clk cycles after core_rst_n rises. STATUS[1]
+falls, and a waiting packet starts to leave, within 560 core_clk cycles after
+core_rst_n rises.
 
 6. Registers
 ============
@@ -464,12 +491,13 @@ Address Name                      Access Reset          Contents
 ======= ========================= ====== ============== ====================================================
 
 Registers marked RW and RC are reset by core_rst_n. RC counters count up and
-wrap at 2^32. A write of any value to an RC counter clears it, and the events
-of the same cycle are counted after the clear. A read returns the value before
+wrap at 2^32. A write of any value to an RC counter clears it, and a read does
+not. The events of the cycle of a write are counted after the clear. A read returns the value before
 the events of its cycle.
 
-The receive counters (DIP4_ERRORS to SYNC_LOSSES) reach the register within
-16 spi_rx_clk cycles of their event. Receive events in the 16 spi_rx_clk
+PACKETS and BAD_PACKETS count a packet within 16 core_clk cycles of the
+transfer of its EOP entry. The receive counters (DIP4_ERRORS to SYNC_LOSSES)
+reach the register within 16 spi_rx_clk cycles of their event. Receive events in the 16 spi_rx_clk
 cycles before a core or spi reset asserts, or during it, may be lost, or
 counted after a core reset ends.
 
@@ -569,6 +597,8 @@ clock edge of that domain:
 - A register request raised in the first mgmt_clk cycle after mgmt_rst_n
   rises is served.
 - egr_ready is sampled from the first core_clk edge.
+- pt_in is passed on from the fourth line_clk edge after line_rst_n rises at
+  the latest.
 
 8. Requests that meet
 =====================
