@@ -104,15 +104,16 @@ findings are given in the following table.
 ==== ======== ================================================ ============================================== ===================================
 ID   Severity Failing case                                     Fix                                            Covered by
 ==== ======== ================================================ ============================================== ===================================
-V1   high     At full rate the write side counts four groups   The forced status starts at DEPTH - 3 groups   test=workload (no loss at full
-              outstanding, so a threshold of DEPTH / 2 shows   and is stated as a warning: about nine groups  rate), test=xfifo_overflow
-              satisfied on every port in normal traffic        are in flight when it shows
+V1   high     At full rate the write side counts four groups   The forced status starts at DEPTH - 3 groups   test=status_hold, status_sweep and
+              outstanding, so a threshold of DEPTH / 2 shows   and is stated as a warning: about nine groups  status_random (no loss at full rate
+              satisfied on every port in normal traffic        are in flight when it shows                    from a sender that reads only
+                                                                                                              stat_fifo), test=xfifo_overflow
 V2   high     Status 11 asks for training, but training        Training control words are checked and count   test=errors (sync regained by
               control words did not count towards sync, so     towards sync                                   training)
               sync was never regained
-V3   medium   Bursts of 4 bytes make three segments a group,   The entry-rate rule holds for senders that     test=workload
-              which the packer takes in two cycles, so the     keep the 16-byte burst rule; figures corrected
-              stated rate fails
+V3   medium   Bursts of 4 bytes make three segments a group,   The entry-rate rule holds for senders that     test=status_hold (bursts of 16 to
+              which the packer takes in two cycles, so the     keep the 16-byte burst rule; figures corrected 64 bytes, short last bursts),
+              stated rate fails                                                                               test=status_random
 V4   medium   Whether a load count rises at the decision or    Counts rise at each decision, in lookup order  test=flows (least-loaded choice)
               at egress was open, so back-to-back new flows
               had no predictable channel

@@ -315,6 +315,7 @@ module spi4rx_tb;
 
   `include "tb/spi4rx_tb_tests.sv"
   `include "tb/spi4rx_tb_tests_rx.sv"
+  `include "tb/spi4rx_tb_tests_status.sv"
   `include "tb/spi4rx_tb_tests_control.sv"
 
   // --------------------------------------------------------------------------
@@ -339,7 +340,7 @@ module spi4rx_tb;
     receiver        = new(board);
     flows           = new();
     shadow          = new();
-    sender          = new(random.next(), board);
+    sender          = new(random.next());
     ready_random    = new(random.next());
     pt_random       = new(random.next());
     register_random = new(random.next());

@@ -364,6 +364,10 @@
   longint       status_checks     = 0;
   bit           forced_seen       = 1'b0;
 
+  // Last sample with a port's count at SATISFIED_LEVEL or above. The count
+  // includes entries still on their way, so it is never below F.
+  real          full_time[8];
+
   // Entries may sit outside the port FIFO on their way to egress, so a fill
   // is known only within a range unless egress has been idle with egr_ready
   // high.
@@ -389,7 +393,9 @@
     logic [15:0] value;
     value         = stat_fifo;
     status_sample = value;
-    for (int p = 0; p < 8; p++) sender.status[p] = value[2*p +: 2];
+    sender.sample(value);
+    for (int p = 0; p < 8; p++)
+      if (board.fill(p) >= int'(shadow.levels()[14:8])) full_time[p] = now();
     if (receiver.sync_changes != sync_changes_seen) begin
       sync_changes_seen = receiver.sync_changes;
       sync_change_time  = now();
@@ -421,7 +427,7 @@
     // Forced satisfied seen
     if (value == 16'hAAAA)
       for (int p = 0; p < 8; p++)
-        if (board.fill(p) + 16 < int'(shadow.levels()[14:8])) forced_seen = 1'b1;
+        if (now() - full_time[p] > STATUS_BOUND) forced_seen = 1'b1;
 
     // A write takes effect somewhere between reg_req and reg_ack.
     if (levels_write_active || now() - status_change_time <= STATUS_BOUND) return;

@@ -9,7 +9,6 @@
   class traffic_sender;
     random_stream     random;
     dip4_encoder      encoder;
-    packet_scoreboard board;
 
     // Settings
     bit               enable;
@@ -23,15 +22,18 @@
     int               long_percent;
     int               long_bytes;
     int               burst_units;
+    int               burst_bytes;
+    int               size_step;
     int               random_burst_words;
     int               idle_percent;
     int               idle_max;
     int               training_percent;
     int               abort_percent;
-    int               cap_entries;
     int               flow_count;
+    int               reaction;
 
-    // Sampled status
+    // Sampled status, newest first
+    logic [15:0]      samples[$];
     logic [1:0]       status[8];
 
     // Packets being sent
@@ -53,10 +55,9 @@
     logic [15:0]      queue_flip[$];
     longint           words_sent;
 
-    function new(longint unsigned stream_seed, packet_scoreboard scoreboard);
+    function new(longint unsigned stream_seed);
       random  = new(stream_seed);
       encoder = new();
-      board   = scoreboard;
       foreach (flow_header[f, i]) flow_header[f][i] = random.next_byte();
       for (int f = 0; f < 64; f++) begin
         flow_header[f][0] = 8'h45;
@@ -80,13 +81,15 @@
       long_percent       = 0;
       long_bytes         = 1500;
       burst_units        = 4;
+      burst_bytes        = 0;
+      size_step          = 1;
       random_burst_words = 0;
       idle_percent       = 0;
       idle_max           = 4;
       training_percent   = 0;
       abort_percent      = 0;
-      cap_entries        = 0;
       flow_count         = 0;
+      reaction           = 2;
       foreach (port_packets[p]) port_packets[p] = -1;
       foreach (started[p]) started[p] = 0;
     endfunction
@@ -199,12 +202,12 @@
       return respect_mask[port] && status[port][1];
     endfunction
 
-    // Bytes left under the cap
-    function int room(int port);
-      int residue;
-      if (cap_entries == 0) return 1 << 20;
-      residue = open[port] ? offset[port] % 16 : 0;
-      return (cap_entries - board.fill(port)) * 16 - residue;
+    // The group that the block takes at edge e + reaction is the first one
+    // built from the sample of edge e.
+    function void sample(logic [15:0] value);
+      samples.push_front(value);
+      while (samples.size() > reaction) void'(samples.pop_back());
+      foreach (status[p]) status[p] = samples[samples.size() - 1][2*p +: 2];
     endfunction
 
     function bit available(int port);
@@ -212,7 +215,7 @@
       if (!open[port]) begin
         if (finishing || port_packets[port] == 0) return 1'b0;
       end
-      return room(port) >= 16;
+      return 1'b1;
     endfunction
 
     function int choose_port();
@@ -231,6 +234,9 @@
       if (size_list.size() != 0) return size_list[started[port] % size_list.size()];
       if (long_percent != 0 && random.chance(long_percent))
         return random.range(max_bytes, long_bytes);
+      if (size_step > 1)
+        return size_step * random.range((min_bytes + size_step - 1) / size_step,
+                                        max_bytes / size_step);
       return random.range(min_bytes, max_bytes);
     endfunction
 
@@ -258,12 +264,10 @@
     function int burst_size(int port);
       int remaining;
       int size;
-      int limit;
       remaining = packet[port].size() - offset[port];
-      if (random_burst_words != 0) size = 2 * random.range(1, random_burst_words);
-      else                         size = 16 * random.range(1, burst_units);
-      limit = room(port);
-      if (size > limit) size = limit - limit % 16;
+      if (burst_bytes != 0)             size = burst_bytes;
+      else if (random_burst_words != 0) size = 2 * random.range(1, random_burst_words);
+      else                              size = 16 * random.range(1, burst_units);
       if (size >= remaining) size = remaining;
       return size;
     endfunction

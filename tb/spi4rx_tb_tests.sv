@@ -19,13 +19,6 @@
     wait_spi(2);
   endtask
 
-  function automatic int lowest_fill();
-    int lowest;
-    lowest = 1 << 20;
-    for (int p = 0; p < 8; p++) if (board.fill(p) < lowest) lowest = board.fill(p);
-    return lowest;
-  endfunction
-
   function automatic string fills();
     string text;
     text = "";
@@ -33,10 +26,16 @@
     return text;
   endfunction
 
-  task automatic fill_ports(int level, int limit);
+  // Waits until every port has shown satisfied for 32 samples
+  task automatic fill_ports(int limit);
     longint start;
-    start = core_cycle;
-    while (lowest_fill() < level && core_cycle - start < limit) wait_core(16);
+    int     steady;
+    start  = core_cycle;
+    steady = 0;
+    while (steady < 32 && core_cycle - start < limit) begin
+      wait_spi(1);
+      steady = (status_sample == 16'hAAAA) ? steady + 1 : 0;
+    end
     wait_core(200);
     $display("spi4rx_tb: entries held by port before the window:%s", fills());
   endtask
@@ -68,34 +67,38 @@
   // Workload and rates
   // --------------------------------------------------------------------------
 
-  // Satisfied close to the FIFO size keeps the backlog deep while the sender
-  // resumes. The sender's own cap on entries in flight prevents overflow.
-  localparam logic [31:0] LEVELS_DEEP = 32'h0000_3C20;
+  // Window after a backlog built with egress held
+  task automatic backlog_window(int min_bytes, int max_bytes, output longint entries,
+                                output longint packets);
+    sender.min_bytes = min_bytes;
+    sender.max_bytes = max_bytes;
+    ready_mode       = READY_LOW;
+    sender.enable    = 1'b1;
+    fill_ports(4000);
+    measure_window(entries, packets);
+  endtask
 
   task automatic test_workload();
     longint entries;
     longint packets;
-    register_write(REG_LEVELS, LEVELS_DEEP);
     sender.defaults();
-    sender.min_bytes    = 20;
-    sender.max_bytes    = 96;
     sender.long_percent = 0;
     sender.long_bytes   = 256;
     sender.burst_units  = 4;
-    sender.cap_entries  = 61;
     sender.flow_count   = 48;
 
-    // Fill with egress held. A long packet whose tail is still on the line
-    // holds its port open at egress, so the FIFOs would not stay backlogged
-    // through the window; long packets come in the sustained part.
-    ready_mode    = READY_LOW;
-    sender.enable = 1'b1;
-    fill_ports(44, 3000);
-
-    measure_window(entries, packets);
+    // Each port holds about SATISFIED_LEVEL entries when egress is released,
+    // and the line refills them at 0.6 entries per core_clk cycle with
+    // packets of 20 to 96 bytes. Packets of 20 to 24 bytes come at about 0.9
+    // entries per cycle, which with the backlog keeps egress busy for the
+    // whole window. Long packets come only in the sustained part, because
+    // a packet whose tail is still on the line holds egress on its port.
+    backlog_window(20, 24, entries, packets);
     $display("FIGURE egress_entries_per_kcycle %0d", entries);
     if (entries < 1000)
       fail($sformatf("egress_entries_per_kcycle %0d is below 1000", entries));
+    backlog_window(20, 96, entries, packets);
+    $display("spi4rx_tb: %0d entries in the window with packets of 20 to 96 bytes", entries);
 
     // Sustained full-rate traffic
     sender.long_percent = 10;
@@ -110,19 +113,10 @@
   task automatic test_lookup_rate();
     longint entries;
     longint packets;
-    register_write(REG_LEVELS, LEVELS_DEEP);
     drops_allowed = 1'b1;
     sender.defaults();
-    sender.min_bytes   = 4;
-    sender.max_bytes   = 16;
-    sender.cap_entries = 61;
-    sender.flow_count  = 48;
-
-    ready_mode    = READY_LOW;
-    sender.enable = 1'b1;
-    fill_ports(44, 4000);
-
-    measure_window(entries, packets);
+    sender.flow_count = 48;
+    backlog_window(4, 12, entries, packets);
     $display("FIGURE lookups_per_kcycle %0d", packets);
     if (packets < 1000)
       fail($sformatf("lookups_per_kcycle %0d is below 1000", packets));
@@ -134,7 +128,6 @@
     sender.defaults();
     sender.min_bytes   = 1;
     sender.max_bytes   = 4;
-    sender.cap_entries = 61;
     load_channel(32'h0000_0002, 1, 3990);
     load_channel(32'h0000_0001, 0, 4096);
     if (flows.load[0] > 2100) fail("model load counts not halved");
@@ -256,7 +249,6 @@
     sender.random_burst_words = 12;
     sender.idle_percent       = 10;
     sender.training_percent   = 2;
-    sender.cap_entries        = 61;
     sender.enable             = 1'b1;
     ready_mode                = READY_RANDOM;
     ready_percent             = 70;

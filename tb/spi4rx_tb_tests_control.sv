@@ -276,7 +276,6 @@
     sender.max_bytes   = 300;
     sender.burst_units = 4;
     sender.flow_count  = 16;
-    sender.cap_entries = 61;
     sender.enable      = 1'b1;
     ready_mode    = READY_RANDOM;
     ready_percent = 90;
@@ -407,7 +406,6 @@
     sender.min_bytes     = 20;
     sender.max_bytes     = 150;
     sender.abort_percent = 3;
-    sender.cap_entries   = 61;
     sender.enable        = 1'b1;
     ready_mode    = READY_RANDOM;
     ready_percent = 70;
@@ -461,30 +459,63 @@
   // --------------------------------------------------------------------------
 
   // Each test runs in its own process, which keeps each generated function
-  // small enough to compile quickly.
-  event start_test;
-  bit   test_finished = 1'b0;
+  // small enough to compile quickly. A run can name several tests, separated
+  // by commas, which then follow each other in one simulation.
+  event  start_test;
+  bit    test_finished = 1'b0;
+  string current_test  = "";
 
-  initial begin @(start_test); if (test_name == "workload")       begin test_workload();       test_finished = 1'b1; end end
-  initial begin @(start_test); if (test_name == "lookup_rate")    begin test_lookup_rate();    test_finished = 1'b1; end end
-  initial begin @(start_test); if (test_name == "packets")        begin test_packets();        test_finished = 1'b1; end end
-  initial begin @(start_test); if (test_name == "errors")         begin test_errors();         test_finished = 1'b1; end end
-  initial begin @(start_test); if (test_name == "xfifo_overflow") begin test_xfifo_overflow(); test_finished = 1'b1; end end
-  initial begin @(start_test); if (test_name == "fifo_overflow")  begin test_fifo_overflow();  test_finished = 1'b1; end end
-  initial begin @(start_test); if (test_name == "backpressure")   begin test_backpressure();   test_finished = 1'b1; end end
-  initial begin @(start_test); if (test_name == "flows")          begin test_flows();          test_finished = 1'b1; end end
-  initial begin @(start_test); if (test_name == "regs")           begin test_regs();           test_finished = 1'b1; end end
-  initial begin @(start_test); if (test_name == "reset_alone")    begin test_reset_alone();    test_finished = 1'b1; end end
-  initial begin @(start_test); if (test_name == "reset_min")      begin test_reset_min();      test_finished = 1'b1; end end
+  initial forever begin @(start_test); if (current_test == "workload")       begin test_workload();       test_finished = 1'b1; end end
+  initial forever begin @(start_test); if (current_test == "lookup_rate")    begin test_lookup_rate();    test_finished = 1'b1; end end
+  initial forever begin @(start_test); if (current_test == "packets")        begin test_packets();        test_finished = 1'b1; end end
+  initial forever begin @(start_test); if (current_test == "errors")         begin test_errors();         test_finished = 1'b1; end end
+  initial forever begin @(start_test); if (current_test == "xfifo_overflow") begin test_xfifo_overflow(); test_finished = 1'b1; end end
+  initial forever begin @(start_test); if (current_test == "fifo_overflow")  begin test_fifo_overflow();  test_finished = 1'b1; end end
+  initial forever begin @(start_test); if (current_test == "backpressure")   begin test_backpressure();   test_finished = 1'b1; end end
+  initial forever begin @(start_test); if (current_test == "flows")          begin test_flows();          test_finished = 1'b1; end end
+  initial forever begin @(start_test); if (current_test == "regs")           begin test_regs();           test_finished = 1'b1; end end
+  initial forever begin @(start_test); if (current_test == "reset_alone")    begin test_reset_alone();    test_finished = 1'b1; end end
+  initial forever begin @(start_test); if (current_test == "reset_min")      begin test_reset_min();      test_finished = 1'b1; end end
+  initial forever begin @(start_test); if (current_test == "status_hold")    begin test_status_hold();    test_finished = 1'b1; end end
+  initial forever begin @(start_test); if (current_test == "status_sweep")   begin test_status_sweep();   test_finished = 1'b1; end end
+  initial forever begin @(start_test); if (current_test == "status_random")  begin test_status_random();  test_finished = 1'b1; end end
 
   task automatic run_test();
     string known[$];
-    bit    found;
+    string names[$];
+    int    first;
     known = '{"workload", "lookup_rate", "packets", "errors", "xfifo_overflow", "fifo_overflow",
-              "backpressure", "flows", "regs", "reset_alone", "reset_min"};
-    found = 1'b0;
-    foreach (known[i]) if (known[i] == test_name) found = 1'b1;
-    if (!found) fail($sformatf("unknown test %s", test_name));
-    ->start_test;
-    wait (test_finished);
+              "backpressure", "flows", "regs", "reset_alone", "reset_min", "status_hold",
+              "status_sweep", "status_random"};
+
+    // Test list
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    foreach (names[n]) begin
+      bit found;
+      found = 1'b0;
+      foreach (known[i]) if (known[i] == names[n]) found = 1'b1;
+      if (!found) fail($sformatf("unknown test %s", names[n]));
+    end
+
+    foreach (names[n]) begin
+      // Loss counters cleared between tests
+      if (n != 0) begin
+        drain();
+        check_counters();
+        for (int p = 0; p < 8; p++) register_write(REG_DROPPED + 8'(p), 32'h0);
+        register_write(REG_XFIFO_DROPS, 32'h0);
+        sender.defaults();
+        ready_mode    = READY_HIGH;
+        drops_allowed = 1'b0;
+      end
+      current_test  = names[n];
+      test_finished = 1'b0;
+      ->start_test;
+      wait (test_finished);
+    end
   endtask

@@ -555,7 +555,6 @@
     sender.defaults();
     sender.min_bytes   = 1;
     sender.max_bytes   = 4;
-    sender.cap_entries = 61;
 
     // Halving by a high channel
     restart_loads();
