@@ -753,3 +753,36 @@ H9   low      buffer_beside does not check that the new cell   Not changed, sinc
               holds antenna_buffer_1, the load is left         and keeps one count a session                  (ODB-0440)
               disconnected and the stage stops on ODB-0440
 ==== ======== ================================================ ============================================== ===================================
+
+14. Review of the status level change
+=====================================
+
+The reset SATISFIED_LEVEL went from 48 to 20, and the interface
+specification (section 2.6) and the plan (section 7.2) now size it against
+the loop from the pins to stat_fifo. The change was read against the RTL and
+worked through in probe simulations of the RTL, separate from the
+testbench: one port at 20 bytes in one burst, 20 bytes as 16 + 4, 48 to 96
+bytes in 16-byte bursts and 20 to 111 bytes, with egress held on another
+port's open packet, with egr_ready low and through the sweep after a core
+reset, each over 34 clock phases and 11 word offsets at SATISFIED_LEVEL 20
+to 28, at DEPTH 8 and 16, and about 1,000 runs of interleaved ports. No run
+lost data, and at most 35 entries landed after the entry that brought F to
+the level. Uneven port mixes, random egr_ready, gate-level simulation and
+the other specification changes of the same commit were not run. The
+findings are given in the following table.
+
+==== ======== ================================================ ============================================== ===================================
+ID   Severity Failing case                                     Fix                                            Covered by
+==== ======== ================================================ ============================================== ===================================
+S1   low      20-byte packets sent as 16 + 4 on all eight      Section 2.6 says a few cycles at a time, up to the review's probe runs; no bench
+              ports at DEPTH 8 held the forced status for 5    about a tenth of the time                      test measures the forced status's
+              edges in a row with every port FIFO at 0 to 2                                                   length (test=status_random shows no
+              entries, against "up to four cycles" in section                                                 loss under it)
+              2.6, and forced it about 10% of the time
+S2   low      With short last bursts of eight ports at DEPTH   The plan's row allows four core_clk cycles of  test=status_hold, status_sweep and
+              8, an entry reached its port FIFO 23.5 core_clk  queueing at DEPTH 8. Stepped edge by edge the  status_random at the reset level
+              cycles after its last word, against the 14.3     loop is 24 cycles, so section 2.6 gives 24     (no loss); the review's probes at
+              spi_rx_clk cycles (21.5 core_clk) of the plan's  cycles, 39 entries and a highest               levels 20 and 25 (no loss, at most
+              row, and 214 of 23,584 loops took exactly the    SATISFIED_LEVEL of 24. The reset value of 20   35 entries after the level)
+              23 cycles of section 2.6, with no margin         leaves 4
+==== ======== ================================================ ============================================== ===================================

@@ -249,16 +249,17 @@ more, sent in bursts of a multiple of 16 bytes except for each packet's last,
 with one control word between bursts, make at most about 1.46 entries per
 spi_rx_clk cycle. They are carried without loss while egr_ready is high and
 the sender respects stat_fifo. Note that such traffic on several ports can
-raise the forced status for up to four cycles now and then, without loss.
+raise the forced status for a few cycles at a time, up to about a tenth of
+the time, without loss.
 
 A sender respects stat_fifo when, from the second spi_rx_clk edge after the
 edge at which it first samples 10 for a port, the groups that it presents
 hold no data word for that port until it samples 00 or 01 again. A burst
 that is cut short ends with a control word with EOPS 00. The port's code
-shows 10 at most 23 spi_rx_clk cycles after the last word of the entry that
-brings F to SATISFIED_LEVEL is at the pins, and up to 38 more entries (42 at
+shows 10 at most 24 spi_rx_clk cycles after the last word of the entry that
+brings F to SATISFIED_LEVEL is at the pins, and up to 39 more entries (42 at
 DEPTH 16) can then reach the port FIFO, also while egress sends nothing from
-the port. The promise therefore holds for a SATISFIED_LEVEL of 25 or less (21
+the port. The promise therefore holds for a SATISFIED_LEVEL of 24 or less (21
 or less at DEPTH 16). Each further cycle that a sender takes to stop adds up to 1.5
 entries, for which SATISFIED_LEVEL must be lowered.
 

@@ -650,15 +650,17 @@ Crossing FIFO       at least 6 groups for the pointer round trip at full rate, a
                     The write side counts about 4 groups outstanding at full rate, so the forced
                     status starts at DEPTH - 3 and leaves 3 groups for the sender to stop
 Status loop         63 data slots less the entries that can land after F reaches SATISFIED_LEVEL. From
-                    an entry's last word at the pins, the port FIFO write takes up to 14.3 spi_rx_clk
+                    an entry's last word at the pins, the port FIFO write takes up to 15.7 spi_rx_clk
                     cycles (seven decoder edges, the pointer synchronizer, eight packer and write edges
-                    and two of queueing) and the handshake to stat_fifo up to 9.3, so 10 shows within
-                    23 cycles. The sender samples it one edge later and may send one more group.
-                    In that window of 26 cycles, the entry's own included, traffic at the entry
-                    rate (1.46 entries a cycle, plus end effects) lands up to 39 entries, 38 after
-                    it, so SATISFIED_LEVEL is at most 25, and the reset value of 20 leaves 5.
-                    At DEPTH 16 interleaved short last bursts can queue an entry six core_clk cycles
-                    in the packer without the forced status: 42 entries, at most 21
+                    and up to four core_clk cycles of queueing where short last bursts of several
+                    ports meet) and the handshake to stat_fifo up to 9.3. Stepped edge by edge, 10
+                    shows within 24 cycles. The sender samples it one edge later and may send one
+                    more group. In that window of 27 cycles, the entry's own included, traffic at
+                    the entry rate (1.46 entries a cycle, plus end effects) lands up to 40 entries,
+                    39 after it, so SATISFIED_LEVEL is at most 24, and the reset value of 20 leaves
+                    4. At DEPTH 16 the queueing reaches six cycles without the forced status: 26
+                    cycles, 42 entries, at most 21. The queueing figures are the largest seen in
+                    probe simulations, not proven bounds
 IR drop             48 mV per rail at ss_100C_1v60
 =================== ==================================================================================
 
