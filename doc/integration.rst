@@ -227,19 +227,19 @@ core_clk insertion over all core_clk flops and SRAM clock pins was 3.788 ns
 with 0.655 ns of skew at ss, 2.119 and 0.361 ns at tt and 1.380 and 0.210 ns
 at ff (run R2, sign-off parasitics).
 
-The mean arrivals of the closing run R10 are given in the following table.
+The mean arrivals of the closing run R11 are given in the following table.
 They are written into the header of each standalone SDC of that run.
 
 =========== ============ ============ ============
 Clock       ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 =========== ============ ============ ============
-core_clk    3.180 ns     1.779 ns     1.175 ns
-spi_rx_clk  1.761 ns     0.996 ns     0.672 ns
-line_clk    1.626 ns     0.937 ns     0.635 ns
-mgmt_clk    1.235 ns     0.701 ns     0.472 ns
+core_clk    3.175 ns     1.780 ns     1.180 ns
+spi_rx_clk  1.824 ns     1.031 ns     0.693 ns
+line_clk    1.597 ns     0.917 ns     0.622 ns
+mgmt_clk    1.235 ns     0.701 ns     0.473 ns
 =========== ============ ============ ============
 
-The insertion and skew of each clock in R10, and the gate clock pins, are
+The insertion and skew of each clock in R11, and the gate clock pins, are
 given in the design plan, section 3.2.
 
 6. Resets
@@ -440,41 +440,41 @@ VSS as pg_pin groups. The wrapper keeps the false paths that name only ports
 and clocks. scan_out is therefore compared in the functional mode, and only
 the setup of the resets stays timed in the flat netlist alone.
 
-The views of the closing run R10 were built and read back by the same
-scripts (runs/r10_views_readback.txt). The spread of the model slack less
-the flat netlist slack in R10 is given in the following table, in ns
-(runs/r10_model_vs_flat.txt). R6's figures were within 0.002 ns of these.
+The views of the closing run R11 were built and read back by the same
+scripts (runs/r11_views_readback.txt). The spread of the model slack less
+the flat netlist slack in R11 is given in the following table, in ns
+(runs/r11_model_vs_flat.txt).
 
 =================== ================ ================ ================ ================
 Mode and corner     Output setup     Output hold      Input setup      Input hold
 =================== ================ ================ ================ ================
-func, ss_100C_1v60  -0.014 to 0.093  -0.091 to 0.025  -0.043 to 0.345  0.122 to 0.266
-func, tt_025C_1v80  -0.022 to 0.037  -0.037 to 0.020  -0.013 to 0.191  0.068 to 0.144
-func, ff_n40C_1v95  -0.013 to 0.017  -0.016 to 0.017  -0.001 to 0.126  0.045 to 0.094
-shift, ss_100C_1v60 -0.025 to 0.100  -0.091 to 0.025  -0.043 to 0.345  0.122 to 0.323
-shift, tt_025C_1v80 -0.022 to 0.041  -0.037 to 0.020  -0.013 to 0.191  0.068 to 0.171
-shift, ff_n40C_1v95 -0.017 to 0.017  -0.016 to 0.017  -0.001 to 0.126  0.045 to 0.112
+func, ss_100C_1v60  -0.014 to 0.113  -0.103 to 0.025  -0.056 to 0.337  0.121 to 0.301
+func, tt_025C_1v80  -0.022 to 0.047  -0.044 to 0.020  -0.020 to 0.188  0.067 to 0.156
+func, ff_n40C_1v95  -0.013 to 0.019  -0.018 to 0.017  -0.003 to 0.125  0.044 to 0.098
+shift, ss_100C_1v60 -0.026 to 0.114  -0.103 to 0.025  -0.056 to 0.337  0.121 to 0.301
+shift, tt_025C_1v80 -0.022 to 0.048  -0.044 to 0.020  -0.020 to 0.188  0.067 to 0.160
+shift, ff_n40C_1v95 -0.017 to 0.019  -0.018 to 0.017  -0.003 to 0.125  0.044 to 0.106
 =================== ================ ================ ================ ================
 
 The largest difference is on egr_ready input setup, where the model is
-0.345 ns optimistic at ss. The margin given above therefore stands. The
-worst slack of each port group in R10, in the functional mode at ss, is
+0.337 ns optimistic at ss. The margin given above therefore stands. The
+worst slack of each port group in R11, in the functional mode at ss, is
 given in the following table, in ns.
 
 ============== ====== ============ ============= =========== ============
 Group          Dir    Setup, flat  Setup, model  Hold, flat  Hold, model
 ============== ====== ============ ============= =========== ============
-phy_dat        in     10.122       10.104        2.097       2.305
-phy_ctl        in     10.472       10.443        2.097       2.305
-egr_ready      in     1.163        1.508         0.926       1.139
-egr_valid      out    4.486        4.473         1.787       1.809
-egr_data       out    5.222        5.210         0.579       0.601
-reg_wdata      in     21.069       21.052        0.492       0.649
-reg_rdata      out    20.850       20.924        0.853       0.796
-pt_in          in     10.308       10.413        0.761       0.887
-pt_out         out    9.725        9.724         1.492       1.506
-scan_in        in     -            -             1.116       1.295
-scan_out       out    -            -             0.994       0.939
+phy_dat        in     10.422       10.386        2.075       2.299
+phy_ctl        in     10.465       10.410        2.076       2.300
+egr_ready      in     1.041        1.378         1.176       1.398
+egr_valid      out    4.711        4.698         1.538       1.561
+egr_data       out    5.416        5.404         0.556       0.579
+reg_wdata      in     21.106       21.091        0.489       0.645
+reg_rdata      out    20.928       21.001        0.942       0.886
+pt_in          in     10.307       10.411        0.731       0.853
+pt_out         out    9.743        9.742         1.543       1.557
+scan_in        in     -            -             1.006       1.188
+scan_out       out    -            -             1.036       0.981
 ============== ====== ============ ============= =========== ============
 
 9. Basis and limits
@@ -499,7 +499,7 @@ sets a false path on them in its constraints and bounds their delay itself.
 
 The sign-off results and review rows that are still open and that bear on
 integration are given in the following table. Each is stated as found in
-the closing run R10.
+the closing run R11.
 
 ========= ======================================================================================
 Item      Effect on integration
@@ -509,9 +509,9 @@ L3        A stuck-at fault on the functional input of a reset bypass mux holds i
           reset pattern with test_mode at 0, or the faults are counted as untestable.
 L2        test_mode must fall only while every reset is asserted, and each reset must stay
           asserted for its minimum length afterwards. The rule is stated but not simulated.
-Clocks    core_clk insertion is 3.680 ns at ss against the 3.5 ns target. The skew of 0.551 ns,
-          spi_rx_clk and line_clk meet their targets. A parent balancing its own clock to the
-          block uses the mean arrivals of section 5.2.
-Models    The Liberty models are up to 0.345 ns optimistic on egr_ready input setup at ss
+Clocks    core_clk insertion is 3.928 ns and its skew 0.800 ns at ss against the 3.5 and 0.6 ns
+          targets. spi_rx_clk and line_clk meet their targets. A parent balancing its own clock to
+          the block uses the mean arrivals of section 5.2.
+Models    The Liberty models are up to 0.337 ns optimistic on egr_ready input setup at ss
           (section 8.3), so a parent keeps that margin or times the block flat.
 ========= ======================================================================================

@@ -316,44 +316,45 @@ and cg_stats 4, 29 and 114. The ungated groups have 5, 37 and 95, and
 spi_rx_clk has 8, 64 and 234.
 
 Timed on the extracted parasitics of the sign-off run of the closing run
-R10, which builds this tree with the balancing to 0.25 ns, the gate clock
+R11, which builds this tree with the balancing to 0.25 ns, the gate clock
 pins are at the latencies given in the following table, in ns after the
 core_clk port.
 
 =========== =============== =============== =============== ===================
 Gate        ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95    Enable setup at ss
 =========== =============== =============== =============== ===================
-cg_pack     1.127           0.651           0.438           4.003
-cg_fifo     1.087           0.630           0.420           4.112
-cg_egress   1.053           0.605           0.404           2.958
-cg_lookup   1.184           0.689           0.461           4.337
-cg_stats    1.105           0.638           0.427           2.459
+cg_pack     1.111           0.652           0.441           4.170
+cg_fifo     1.059           0.619           0.416           5.001
+cg_egress   1.022           0.591           0.398           2.726
+cg_lookup   1.110           0.647           0.439           5.611
+cg_stats    1.075           0.627           0.423           1.776
 =========== =============== =============== =============== ===================
 
 The insertion and skew of each clock over its flops and SRAM clock pins in
-run R10 are given in the following table, in ns. 96.8% of core_clk flops
+run R11 are given in the following table, in ns. 96.8% of core_clk flops
 (10,428 of 10,769) are behind a gate.
 
 =========== =============== =============== ===============
 Clock       ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
 =========== =============== =============== ===============
-core_clk    3.680, 0.551    2.071, 0.334    1.374, 0.220
-spi_rx_clk  1.970, 0.244    1.117, 0.134    0.746, 0.083
-line_clk    1.757, 0.095    1.015, 0.056    0.689, 0.041
+core_clk    3.928, 0.800    2.221, 0.479    1.462, 0.303
+spi_rx_clk  2.026, 0.335    1.159, 0.197    0.779, 0.132
+line_clk    1.716, 0.074    0.985, 0.045    0.668, 0.032
 =========== =============== =============== ===============
 
-core_clk misses its insertion target at ss by 0.180 ns (run R6: 3.697 ns
-with 0.564 ns of skew). The skew is met since the tighter balancing. A rule
+core_clk misses its insertion target at ss by 0.428 ns and its skew target
+by 0.200 ns (run R10: 3.680 ns with 0.551 ns of skew). Before the ECO the
+tree read 3.766 ns with a spread of 0.638 ns, and the ECO's clock splits
+(section 6.4) made the loads of two root nets the latest sinks. A rule
 of double spacing on the nets above the leaves or above the roots, to cut
 their coupling, overflowed global routing and was dropped (runs N1 and N2).
 
 The pins of the clock tree stay within 0.75 ns of slew at every corner in
-R10, 0.671 ns at worst at ss, and the gates' SCE pins within 0.047 ns. Two
-ungated root nets, ungated_root_7_clk and ungated_root_8_clk, are driven
-from the east edge of an SRAM slice, and their loads lie west of it. The
-route took each round the macro with about 800 um of met1, and the
-extraction of the route read 11 pins on them and their diodes at up to
-1.066 ns. The ECO split both nets with a clkbuf_16 (section 6.4).
+R11, 0.743 ns at worst at ss, and the gates' SCE pins within 0.053 ns. Two
+root nets, cg_stats_root_6_clk and cg_fifo_root_9_clk, are each driven
+about 1,600 um from their far loads, and the extraction of the route read
+them at 0.802 and 0.777 ns. The ECO split both nets with a clkbuf_16
+(section 6.4).
 
 4. Crossings
 ============
@@ -566,6 +567,11 @@ limit, and core_clk insertion and skew at ss stayed at 3.695 and 0.562 ns
 (run E6). On R10's route the same two nets were split, and core_clk went
 from 3.767 to 3.680 ns with its spread from 0.637 to 0.551 ns. A clkbuf_8 there would have left 0.45 ns on the far half and
 made the insertion 0.12 ns later, on an estimate with the resistance of met1.
+On R11's route the split nets were cg_stats_root_6_clk, all four of whose
+loads lay beyond the split point, and cg_fifo_root_9_clk. Their loads were
+not the latest, so the splits added a stage to them, and core_clk went from
+3.766 to 3.928 ns with its spread from 0.638 to 0.800 ns. The repair warns
+when the tree comes out later, and keeps the split.
 
 The changed nets lose their wires and are routed in a new OpenROAD process,
 since a second detailed route in one session starts from the markers of the

@@ -11,9 +11,9 @@ per port, has a four-phase register port, and carries the line deframer's
 144-bit bus through two register stages. It is one flat level with a
 core_clk trunk and five regional clock gates.
 
-![Routed layout, run R10: met1 to met4 and the macros](runs/routed.png)
+![Routed layout, run R11: met1 to met4 and the macros](runs/routed.png)
 
-The routed layout of run R10 (commit d6254b7), drawn from its GDS with
+The routed layout of run R11 (commit 55c0ada), drawn from its GDS with
 met1 to met4 shown (`make picture-routed`). The six SRAM macros stand in
 two columns either side of the centre channel, which carries the
 pass-through bus and the core_clk trunk. The placed layout of run P4,
@@ -21,190 +21,179 @@ coloured by unit, is in runs/placed.png.
 
 ## Status
 
-Release 1.1 is made from the closing run R10 at commit d6254b7. R10 is
-`make signoff SIGNOFF_FLAGS=--record NUM_THREADS=12` from a clean clone of
-d6254b7 beside the working checkout, on this machine (AMD EPYC, 15 cores,
-OpenROAD 26Q2, Yosys 0.69), and its record is runs/r10_closing.rst. Its
-verdict is SIGNOFF PASS with 29 checks passed
-(runs/r10_signoff_verdict.txt), and the release run on its database
-(`signoff run --release`) is SIGNOFF PASS with 30 checks passed, the record
-among them (runs/r10_release_verdict.txt). The project's own check-clocks
-still fails on core_clk insertion at ss (3.680 ns against 3.5 ns), a listed
-miss in signoff/pending, so `make signoff` ends with exit 2. The RTL is
-frozen at commit d6ba521, and the die is fixed at 2,869 x 1,913 um. The
-hand-off views of R10 are built by `make views-out ROUTED=<R10's build
-folder> RUN=R10` and read back (runs/r10_views_readback.txt).
+Release 1.2 is made from the closing run R11. Its RTL differs from release
+1.1 in one value: the reset SATISFIED_LEVEL of LEVELS is 20 (LEVELS
+0x00001410), where it was 48. At 48 a port FIFO overflowed under a sender
+that respects stat_fifo at the entry rate of interface specification
+section 2.6, because the entries on their way between the pins and
+stat_fifo landed after F reached the level. Section 2.6 now states how
+soon such a sender must stop and the highest SATISFIED_LEVEL for which
+no data is lost (24), the design plan derives the margin (section 7.2),
+and the testbench's sender reads only stat_fifo.
 
-Run R9, the same command from a clean clone of 6aa8962, was stopped by hand
-in its detailed route. Its global-route database differed from R6's in the
-names of two antenna buffers, and its route parted from R6's at the first
-iteration. The stage had taken the loads of a net in the order of their
-database handles, whose strings hold memory addresses. Commit d6254b7 takes
-them in the order of their names (design review, row H7).
+R11's layout stages are `make signoff SIGNOFF_FLAGS=--record
+NUM_THREADS=12` from a clean clone of 55c0ada beside the working checkout,
+on this machine (AMD EPYC, 15 cores, OpenROAD 26Q2, Yosys 0.69, signoff
+1.6d), with the flow of release 1.1. That checkout still held the
+testbench of release 1.1, whose forced-status check cannot hold at a
+level of 20, so its own sign-off run failed bench, coverage, mutants and
+gatesim on test=xfifo_overflow while every layout check passed. The
+sign-off of the release is `make signoff BUILD=<R11's build folder>
+SIGNOFF_FLAGS=--record NUM_THREADS=12` from the working checkout at
+commit 82c47e5, whose testbench came in 2016d5c. No commit after 55c0ada
+changes an input of the flow. Its verdict is SIGNOFF PASS with 29 checks
+passed (runs/r11_signoff_verdict.txt), and the release run on the same
+database (`signoff run --release`) is {REL} (runs/r11_release_verdict.txt).
+The project's own check-clocks fails on core_clk insertion (3.928 ns
+against 3.5 ns) and skew (0.800 ns against 0.6 ns) at ss, both listed in
+signoff/pending, so `make signoff` ends with exit 2. The record of R11 is
+runs/r11_closing.rst, and the hand-off views of R11 are built by `make
+views-out ROUTED=<R11's build folder> RUN=R11` and read back
+(runs/r11_views_readback.txt). The die is fixed at 2,869 x 1,913 um.
 
 What is closed and what is not, check by check, is given in the following
 table.
 
-| Check | Release 1.0 (R6, 7a13364) | Release 1.1 (R10, d6254b7) | Cause |
+| Check | Release 1.1 (R10, d6254b7) | Release 1.2 (R11, 55c0ada; sign-off at 82c47e5) | Cause |
 |---|---|---|---|
-| Timing (slack) | passed, all 45 items; setup +0.103 ns at ss, hold +0.051 ns at ff | passed, all 45 items; setup +0.082 ns at ss, hold +0.051 ns at ff | |
-| Electrical | open: 11 pins over 0.75 ns of slew at ss | passed, 19 of 19 | two ungated root nets of the core_clk tree, routed round an SRAM largely on met1 and loaded with diodes, which R6's ECO did not repair. The ECO now splits such a net with a clkbuf_16. In R10 the same two nets read 1.066 ns before the split |
-| Antenna | no net over the ratio; failed only on a stale pending row, since removed | passed | |
-| LVS, DRC, routing, IR, power and 21 more | passed | passed | |
-| Record | runs/signoff.csv renewed by R6 | runs/signoff.csv renewed by R10 | |
-| check-clocks (own) | failed: core_clk insertion 3.697 ns at ss against 3.5 ns; skew 0.564 ns met | failed: core_clk insertion 3.680 ns at ss; skew 0.551 ns, gates 1.053 to 1.184 ns, 96.8% gated and enable setup 2.459 ns at worst met | the gate stage and cg_fifo's far sinks, after five attempts (signoff/pending) |
-| check-clock-slew (own) | failed: the same 11 pins | passed, 0.671 ns at worst at ss | as electrical |
-| check-utilization, scan-shift, four-state (own) | passed | passed: 46.03% at the floorplan and 52.27% routed; 8 chains over 2,757 shifts; 8,413 checks over 800 core_clk cycles | |
+| Testbench, coverage, mutants | passed; the sender stopped each port on the reference model's count, and no test ran section 2.6 at the reset LEVELS | passed, 18 of 18 items, lines 99.87%, branches 98.1%, mutants 28 of 30 (20 of 20 in control logic); three new tests run section 2.6 at the reset LEVELS from a sender that reads only stat_fifo | the new tests lose data at a reset SATISFIED_LEVEL of 48 |
+| Timing (slack) | passed, all 45 items; setup +0.082 ns at ss, hold +0.051 ns at ff | passed, all 45 items; setup +0.106 ns at ss, hold +0.044 ns at ff | |
+| Electrical, antenna, LVS, DRC, routing, IR, power, clocks and 17 more | passed | passed | |
+| Record | runs/signoff.csv renewed by R10 | runs/signoff.csv renewed by R11's sign-off | |
+| check-clocks (own) | failed: core_clk insertion 3.680 ns at ss; skew 0.551 ns met | failed: core_clk insertion 3.928 ns and skew 0.800 ns at ss; tt and ff met; gates 1.022 to 1.111 ns, 96.8% gated and enable setup 1.776 ns at worst met | before the ECO R11's tree read 3.766 ns and 0.638 ns, as R10's did (3.767, 0.637). The ECO's clock repair split two slow root nets whose loads were not the latest, so each split added a buffer stage and made those loads the latest (runs/r11_closing.rst) |
+| check-clock-slew (own) | passed, 0.671 ns at worst at ss | passed, 0.743 ns at worst at ss | |
+| check-utilization, scan-shift, four-state (own) | passed | passed: 46.03% at the floorplan and 52.32% routed; 8 chains over 2,757 shifts; 8,413 checks over 800 core_clk cycles | |
 
-## Closing run R10
+## Closing run R11
 
-The following table gives each target against R10's result.
+The following table gives each target against R11's result.
 
-| Target | Specification | Measured in R10 |
+| Target | Specification | Measured in R11 |
 |---|---|---|
 | Testbench | 12 runs pass | passed (sign-off bench, 18 of 18 items) |
+| No loss at the entry rate from a sender that respects stat_fifo, at the reset LEVELS | none lost | none lost in test=status_hold, status_sweep and status_random; at most 43 entries in a port FIFO of 64 (probe outside the bench) |
 | Egress entries, lookups per 1,000 cycles | 1000, 1000 | 1000, 1000 |
-| Line and branch coverage | 90% | passed (sign-off coverage) |
+| Line and branch coverage | 90% | 99.87%, 98.1% |
 | Cells | about 36,000 (ceiling 72,000) | 59,689 synthesized at DEPTH 8 |
 | Crossing FIFO depth | 8 or 16, nearer 36,000 cells | 8 (record of run S0) |
-| Die | 3:2, 46% utilization | 2,869 x 1,913 um (5.488 mm2); 46.03% at the floorplan, held to 46 +/- 0.5%; 52.27% of the core routed |
-| Setup, every corner and mode | met | met, +0.082 ns at ss |
-| Hold, every corner and mode | met | met, +0.051 ns at ff |
-| Slew and capacitance | Liberty and SDC limits | met (sign-off electrical); clock pins 0.671 ns at worst at ss |
+| Die | 3:2, 46% utilization | 2,869 x 1,913 um (5.488 mm2); 46.03% at the floorplan, held to 46 +/- 0.5%; 52.32% of the core routed |
+| Setup, every corner and mode | met | met, +0.106 ns at ss |
+| Hold, every corner and mode | met | met, +0.044 ns at ff |
+| Slew and capacitance | Liberty and SDC limits | met (sign-off electrical); clock pins 0.743 ns at worst at ss |
 | Antennas | none over the ratio | none |
-| core_clk insertion and skew | 3.5 ns, 0.6 ns | 3.680, 0.551 ns at ss (insertion missed); 2.071, 0.334 at tt; 1.374, 0.220 at ff |
-| Regional gate clock arrival at ss | 1.0 to 1.6 ns | 1.053 to 1.184 ns |
+| core_clk insertion and skew | 3.5 ns, 0.6 ns | 3.928, 0.800 ns at ss (both missed); 2.221, 0.479 at tt; 1.462, 0.303 at ff |
+| Regional gate clock arrival at ss | 1.0 to 1.6 ns | 1.022 to 1.111 ns |
 | core_clk flops behind the gates | at least 85% | 96.8% |
-| Gate enable setup, propagated clocks | met | met at every corner, 2.459 ns at worst (cg_stats, ss) |
-| spi_rx_clk, line_clk insertion and skew at ss | 3.0 ns, 0.6 ns | 1.970, 0.244 ns; 1.757, 0.095 ns |
+| Gate enable setup, propagated clocks | met | met at every corner, 1.776 ns at worst (cg_stats, ss) |
+| spi_rx_clk, line_clk insertion and skew at ss | 3.0 ns, 0.6 ns | 2.026, 0.335 ns; 1.716, 0.074 ns |
 | Scan chains | 8, one domain each, shifting | 8, all shift on the final netlist (make scan-shift, 2,757 shifts) |
-| Static IR drop | 3% per rail | passed (sign-off ir) |
+| Static IR drop | 3% per rail | passed (sign-off ir), 0.38% |
 | Global route | no overflow | none |
 
 Timing figures rest on the SRAM's typical-only Liberty view, derated by
 10%, and are estimates where they touch the macros. The design is one flat
 level, so the sign-off command's own timing is already flat. The flow took
-11 minutes to the clock tree, 43 minutes for the global-route stage, 76 for
-the detailed route with its antenna rounds and 42 for the ECO, whose one
-round of 16 cells, two of them clock splits, routed incrementally in a new
-process. R10 ended with 2,159 diodes, against 2,108 in R6. The cell area is
-1,048,164 um2 (runs/r10_cell_area.txt), and the power 146.7 mW.
+9 minutes to the clock tree, 31 minutes for the global-route stage, 56 for
+the detailed route with its antenna rounds and 29 for the ECO, whose one
+round of 14 cells, two of them clock splits, routed incrementally in a new
+process. R11 ended with 2,360 diodes, against 2,159 in R10. The cell area
+is 1,050,803 um2 (runs/r11_cell_area.txt), and the power 147.6 mW.
 
-## Release 1.0
+## Changes since release 1.1
 
-Release 1.0 was made from the closing run R6 at commit 7a13364 (record in
-runs/r6_closing.rst). Its verdict was SIGNOFF FAIL with 27 checks passed,
-on a stale pending row and on 11 clock pins over the slew limit at ss. A
-rebuild of it on another machine, from a clean clone of a5dbf89 with
-NUM_THREADS=12, parted from R6 at the first iteration of the detailed
-route, though its global route gave the same figures:
-
-| Figure | R6 | Rebuild of a5dbf89 |
+| Change | Commit | Measured |
 |---|---|---|
-| global-route stage: wire, setup at ss after repair and after antennas, diodes | 7,661,663 um, +0.257, +0.236 ns, 1,747 | the same |
-| detailed route: first iteration, iterations to 0 | 56,039, 14 | 55,715, 21 |
-| route stage's antenna rounds: nets (diodes); diodes after the stage | 228 (307), 17 (40), 4 (14); 2,108 | 239 (337), 15 (61); 2,145 |
-| ECO: cells changed | 28 | 31 |
-| setup at ss, hold at ff (sign-off) | +0.103, +0.051 ns | +0.067, +0.051 ns |
-| slew pins over 0.75 ns at ss | 11, two ungated root nets | 17, three ungated root nets |
-| verdict | SIGNOFF FAIL, 27 passed | SIGNOFF FAIL, 28 passed; record failed (8,778 excepted endpoints against 8,774 recorded) |
-| core_clk insertion, skew at ss; gate arrivals | 3.697, 0.564 ns; 1.054 to 1.185 ns | 3.694, 0.569 ns; 1.049 to 1.180 ns |
+| Reset SATISFIED_LEVEL 20 (LEVELS 0x00001410), and the reference model's reset value with it | 55c0ada | the new tests fail on a copy of the RTL at 48 (status_hold with DROPPED[1] 1 and 67 entries held, status_sweep with DROPPED[6] 2, status_random on five seeds of six) and pass at 20 |
+| Testbench sender that knows only stat_fifo, with a reaction of two spi_rx_clk cycles; tests status_hold, status_sweep and status_random; both throughput figures measured from a backlog built at the reset LEVELS with no cap; the cap on entries in flight removed from every test | 2016d5c | bench, coverage and mutants pass; egress figure 1000 with 20- to 24-byte packets, 788 to 810 with 20- to 96-byte packets (printed, not the figure) |
+| Interface specification: the sender's reaction and the highest SATISFIED_LEVEL in section 2.6, the pipeline bound in 4.2, and the gaps of sections 2.1 to 7.2 closed; integration notes section 6 on which resets are sampled | 485a194, 82c47e5 | the loop derived from the RTL and measured in probe simulations, and reviewed (design review section 14) |
 
-R9 parted from R6 in the same way on this machine, from the order of the
-antenna buffers, and that cause fits the rebuild too. The rebuild's own
-database was not available to compare.
+The change was laid out by a new run of the whole flow, so no ECO patch
+stands in the tree. The flow and its scripts are release 1.1's.
 
-## Changes since release 1.0
+## Earlier releases
 
-The flow of commit d6254b7 differs from R6's in the ECO, in the order of
-the antenna buffers, in two reports and in one new test, each tried on
-copies of R6's databases or in run R9 (records in runs/u1_to_u7_tree_layers.rst
-and runs/r10_closing.rst, design review section 13):
-
-| Change | Trial | Measured |
-|---|---|---|
-| ECO repairs slew and capacitance misses on clock nets: a clkbuf driver one size up, else a clkbuf_16 halfway along the routed path that drives the loads beyond | E6 (the whole ECO stage on R6's route), R10 | E6: the two ungated root nets split, 11 slew pins at ss to 0, setup +0.103 ns at ss, hold +0.045 ns at ff, core_clk insertion 3.695 ns. R10: the same two nets split, 11 pins to 0, core_clk insertion 3.767 to 3.680 ns and spread 0.637 to 0.551 ns in the ECO's own figures |
-| Global-route stage buffers a net's loads in the order of their names | K1 and R10 from the same clock-tree database | the same DEF from both stages; before the fix R9's database differed from R6's in two buffers and its route parted |
-| Tree-layer report of the global-route stage over all four clocks, with the diodes on tree nets, after the first route and at the end | R7, R8, R10 | 44 nets and 9.7 mm on met1 and met2 after the first route, 93 nets and 22.7 mm and 866 diodes on 212 tree nets at the end |
-| `make route-repeat`: two detailed routes of one global-route database, compared iteration by iteration and net by net | D1, D2 on R6's global route | identical counts (56,039, 28,780, 25,962, 5,952), identical wires on all 78,748 nets, equal to R6's own route |
-
-Two changes were tried and withdrawn. Roots of the ungated tree that fall
-inside an SRAM were moved to their loads' side of it (U2): the roots with
-a load across a macro fell from 190 to 90 of 347, but the latest core_clk
-sink came 1.28 ns later, so the tree keeps its roots. The whole design was
-routed again clock-first at the end of the global-route stage, without
-diodes on tree nets (U1, U3): that left 13 tree nets and 6.8 mm on met1
-and met2 against 57 nets and 17.6 mm. But the route stage's antenna repair
-then put 890 diodes on them and routed them low again (U4), and the
-ECO's first extraction read core_clk at 3.779 ns with a spread of 0.626 ns
-(U6). Closing runs R7 (43e3742) and R8 (7310b05) of that flow both stopped
-in its global-route stage on DRT-9419 in the diode repair after that
-route (runs/r7_grt_stop.txt, runs/r8_grt_tree_stop.txt).
+Release 1.1 was made from the closing run R10 at commit d6254b7
+(runs/r10_closing.rst): SIGNOFF PASS with 29 passed, and the release run
+SIGNOFF PASS with 30 passed. Release 1.0 was made from R6 at 7a13364
+(runs/r6_closing.rst): SIGNOFF FAIL with 27 passed, on a stale pending row
+and 11 clock pins over the slew limit, which the ECO's clock repair of
+release 1.1 mended. A rebuild of release 1.0 on another machine parted
+from R6 at the first iteration of the detailed route, from the order of
+the antenna buffers, which release 1.1 fixed (design review, row H7).
 
 ## What a rebuild should give
 
-The flow of d6254b7 repeats itself on this machine at a fixed thread
-count, as far as it was run twice. R6's, R9's and R10's stages up to the
-clock tree wrote the same DEF. Trial K1 and R10 ran the global-route stage
-on that database and wrote the same DEF. Two detailed routes of R6's
-global-route database (D1, D2, 12 threads) gave the same counts and wires
-as each other and as R6's own route. The ECO and the later stages were not
-run twice. A rebuild of d6254b7 with NUM_THREADS=12 on a machine of this
-kind should therefore give R10's figures, and sign-off's record check
-compares it with them. On another processor, or at another thread count,
-the router was not tried, and a rebuild there should expect a route that
-parts after the global route by about as much as R6's rebuild and R9 did:
-R10's route began with 56,270 violations, R6's with 56,039 and the
-rebuild's with 55,715, and the ECOs changed 16, 28 and 31 cells. The record
-check then fails until the rebuild is recorded anew (`SIGNOFF_FLAGS=--record`).
+The flow repeats itself on this machine at a fixed thread count, as far
+as it was run twice: R6's, R9's and R10's stages up to the clock tree
+wrote the same DEF, trial K1 and R10 the same global-route DEF, and two
+detailed routes of R6's global-route database (D1, D2, 12 threads) the
+same counts and wires. R11 was run once, and its ECO and later stages have
+not been run twice in any run. A rebuild of 82c47e5 or later with
+NUM_THREADS=12 on a machine of this kind should give R11's layout, and
+sign-off's record check compares it with R11's figures in runs/signoff.csv.
+On another processor or at another thread count the router was not tried,
+and the route may part after the global route, as R6's rebuild and R9 did.
+The record check then fails until the rebuild is recorded anew
+(`SIGNOFF_FLAGS=--record`).
 
 ## What is open
 
-- core_clk insertion at ss: 3.680 ns in R10 against 3.5 ns (R6: 3.697
-  ns), a listed miss after five attempts (R2's tree; the root share of runs
-  X1 to X8; balancing on the fitted global-route estimate; a rule of double
-  spacing that overflowed global routing; light stages below each gate,
-  runs L1 to L7, G1 and G2). The sdlclkp_4 gate and cg_fifo's far sinks,
-  about 1,100 um away, set the floor. Before its ECO, R10's route read
-  3.767 ns, 0.07 ns later than R6's, and the two clock splits brought it
-  back.
-- Tree nets on met1 and met2: the incremental routes of the global-route
-  stage leave 16.9 mm of the core_clk tree there in the guides, and the
-  route 32.0 mm (R10), since every tree net that the route stage's antenna
-  repair reroutes is assigned after the signals. A clock-first route at the
-  end of the stage did not survive the route stage (U4). Keeping the tree
-  nets' guides through the route stage's antenna rounds is still to be
-  tried.
-- Diodes on tree nets: 969 on 228 tree nets in R10's final database, up to
-  78 on one (cg_stats_root_5_clk). The balancing puts a clkbuf_2 delay cell
-  (gate 0.213 um2) at the end of long root runs, which the kit's antenna
-  ratios allow about 50 um of met3 or met4 without a diode and about 370 um
-  with one. Jumpers cannot go above met4. A larger gate there, or a clock
-  buffer that splits the run, is still to be tried.
+- core_clk insertion and skew at ss: 3.928 and 0.800 ns in R11 against
+  3.5 and 0.6 ns, listed in signoff/pending. Before its ECO, R11's route
+  read 3.766 and 0.638 ns, as R10's did, so the skew would have missed by
+  0.038 ns without the splits. The insertion is a listed miss after five
+  attempts (R2's tree; the root share of runs X1 to X8; balancing on the
+  fitted global-route estimate; a rule of double spacing that overflowed
+  global routing; light stages below each gate, runs L1 to L7, G1 and G2);
+  the sdlclkp_4 gate and cg_fifo's far sinks, about 1,100 um away, set the
+  floor.
+- The ECO's clock repair splits a net that misses its slew limit with a
+  clkbuf_16 in series and only warns when the tree comes out later. In R10
+  the split nets held the latest sinks and the splits helped; in R11 they
+  did not, and the insertion rose from 3.766 to 3.928 ns. A repair that
+  keeps the latest arrival, such as moving the root driver along its path
+  where all its loads lie beyond the split, is not tried.
+- Tree nets on met1 and met2: the route leaves 26.6 mm of the core_clk tree
+  above the leaves there in R11 (R10: 31.6 mm), since every tree net that
+  the route stage's antenna repair reroutes is assigned after the signals.
+  Keeping the tree nets' guides through the route stage's antenna rounds
+  is still to be tried.
+- Diodes on tree nets: 1,153 on 248 tree nets at the end of the global-route
+  stage in R11 (R10: 866 on 212), and 1,162 on 213 core_clk tree nets in
+  the final database, up to 134 on cg_stats_root_5_clk. A larger
+  gate at the end of long root runs, or a clock buffer that splits the run,
+  is still to be tried.
 - The roots of the ungated tree stand on the far side of an SRAM from their
-  loads (190 of 347 roots have a load across a macro), because a root that
-  falls inside a macro goes to its nearest edge. Moving them to the loads'
-  side made the tree 1.28 ns slower (U2). The two slowest root nets are
-  split in the ECO instead.
-- The route stage's antenna rounds still route in the stage's own session,
-  and the global-route repair only resizes and reached +0.257 ns at ss
-  against its 0.40 ns margin.
+  loads, because a root that falls inside a macro goes to its nearest edge.
+  Moving them to the loads' side made the tree 1.28 ns slower (U2).
+- The status loop's queueing terms (two core_clk cycles on one port, four
+  where short last bursts of several ports meet, six at DEPTH 16) are the
+  largest seen in probe simulations, not proven bounds, and the 9.3-cycle
+  handshake figure is derived and was not seen in simulation beyond 8.3.
+  The testbench runs the sender at a reaction of two cycles only, and at
+  DEPTH 8 only. At DEPTH 16, which is not built, test=lookup_rate fails in
+  its load-halving part, as it did before this release.
+- The egress throughput figure is exactly 1000 with 20- to 24-byte packets,
+  with 4 to 8 entries left in the port FIFOs after the window; with 20- to
+  96-byte packets the window reads 788 to 810, because each port holds only
+  about SATISFIED_LEVEL entries when egress is released.
+- The route stage's antenna rounds still route in the stage's own session.
 - The repeat of the route on another processor or at another thread count
   was not tried, and the ECO and later stages were not run twice.
 - The ECO's incremental global routes still write their congestion report
   into the working folder under a stray name when they end with
-  congestion, although each names its report file. In R10 the file was
-  named after a Tcl command (`global_route -start_incremental`). The
-  report's content is right.
+  congestion, although each names its report file. The report's content is
+  right.
 - The stated idle lookup latency (interface specification section 5.4) is
   not tested as an absolute figure: the ports show a lookup's cycle only
-  against another lookup or a register write (design review row V3).
+  against another lookup or a register write (design review row V3 of
+  section 8).
 - The Liberty models carry no derates, so a parent timing the models must
-  keep the margin that the model-against-flat table shows (0.345 ns on egr_ready input setup at ss in R10,
-  runs/r10_model_vs_flat.txt).
+  keep the margin that the model-against-flat table shows (0.337 ns on
+  egr_ready input setup at ss in R11, runs/r11_model_vs_flat.txt).
 - The block is 1.66 times the planned cell count (record of run S0), and
-  its cell area grew from 0.712 mm2 at the floorplan to 1.048 mm2 routed
-  in R10 (runs/r10_cell_area.txt).
+  its cell area grew from 0.712 mm2 at the floorplan to 1.051 mm2 routed
+  in R11 (runs/r11_cell_area.txt).
 
 ## Layout of the repository
 
@@ -233,8 +222,8 @@ sky130_fd_sc_hd and sky130_sram_macros is read from `$PDK_ROOT`.
 | `make synth floorplan pdn global place` | the flow stage by stage, into build/spi4rx/ |
 | `make cts` | the clock tree stage |
 | `make grt route eco finish gds` | global route with repair, balancing and antenna repair on its parasitics, detailed route, repair on extracted parasitics (clock nets included) with a new route, fill and final netlists, GDS |
-| `make views-out RUN=R10` | hand-off views from the final database into build/spi4rx/handoff/ (with `ROUTED=<folder>` from the routed folder of another checkout, which is taken as it stands, so that a fresh clone does not run the flow first): GDS, netlists with and without power pins, abstract LEF, SPEF per corner (the kit's max, nom and min rules), Liberty models and standalone SDC for func and shift at ss, tt and ff, the models' port slacks against flat timing (check/model_vs_flat.txt), and a read-back of every view (check/readback.txt, also `make views-readback`) |
-| `make pin-order RUN=R10` | the pin order of the final database (also with `ROUTED`), written to doc/pin_order.txt (a generated file) |
+| `make views-out RUN=R11` | hand-off views from the final database into build/spi4rx/handoff/ (with `ROUTED=<folder>` from the routed folder of another checkout, which is taken as it stands, so that a fresh clone does not run the flow first): GDS, netlists with and without power pins, abstract LEF, SPEF per corner (the kit's max, nom and min rules), Liberty models and standalone SDC for func and shift at ss, tt and ff, the models' port slacks against flat timing (check/model_vs_flat.txt), and a read-back of every view (check/readback.txt, also `make views-readback`) |
+| `make pin-order RUN=R11` | the pin order of the final database (also with `ROUTED`), written to doc/pin_order.txt (a generated file) |
 | `make cell-area` | cell area of the final database by class (synthesized, clock tree, repair buffers, diodes and the rest) |
 | `make checks` | the project's own checks: clock targets, clock slew, utilization, scan shift, four-state |
 | `make signoff` | the layout to GDS, the whole `signoff run`, then the own checks on the final database; fails when any fails; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
