@@ -198,7 +198,8 @@ training control words.
 A control word whose DIP-4 code is wrong is counted in DIP4_ERRORS and is
 otherwise ignored. Its EOPS, SOP and ADR fields have no effect. All open
 packets then end bad at once, and the data words that follow, up to the next
-control word, are discarded without a protocol error. Each port discards data until its next SOP.
+control word, are discarded without a protocol error. Each port discards data
+until its next SOP.
 
 2.4 Training and sync
 ---------------------
@@ -253,14 +254,14 @@ raise the forced status for a few cycles at a time, up to about a tenth of
 the time, without loss.
 
 A sender respects stat_fifo when, from the second spi_rx_clk edge after the
-edge at which it first samples 10 for a port, the groups that it presents
-hold no data word for that port until it samples 00 or 01 again. A burst
-that is cut short ends with a control word with EOPS 00. The port's code
-shows 10 at most 24 spi_rx_clk cycles after the last word of the entry that
-brings F to SATISFIED_LEVEL is at the pins, and up to 39 more entries (42 at
-DEPTH 16) can then reach the port FIFO, also while egress sends nothing from
-the port. The promise therefore holds for a SATISFIED_LEVEL of 24 or less (21
-or less at DEPTH 16). Each further cycle that a sender takes to stop adds up to 1.5
+edge at which it first samples 10 for a port, the groups that it presents hold
+no data word for that port until it samples 00 or 01 again. A burst that is
+cut short ends with a control word with EOPS 00. The port's code shows 10 at
+most 24 spi_rx_clk cycles after the last word of the entry that brings F to
+SATISFIED_LEVEL is at the pins, and up to 39 more entries (42 at DEPTH 16) can
+then reach the port FIFO, also while egress sends nothing from the port. The
+promise therefore holds for a SATISFIED_LEVEL of 24 or less (21 or less at
+DEPTH 16). Each further cycle that a sender takes to stop adds up to 1.5
 entries, for which SATISFIED_LEVEL must be lowered.
 
 Shorter packets or shorter bursts can make more entries per group than the
@@ -286,20 +287,20 @@ Code   Name        Shown when
 F does not count the up to 15 entries that the scheduler has read and egress
 has not yet sent.
 
-All ports show 11 while the receiver is out of sync, which includes
-spi_rst_n. Otherwise all ports show 10 during a core reset and while the
-crossing FIFO holds DEPTH - 3 groups or more, as its write side counts them.
-stat_fifo shows 10 by the third spi_rx_clk edge after core_rst_n asserts, and
-the codes of F again within 24 spi_rx_clk cycles after it rises. This forced status is a warning and not a guarantee. About nine groups are
-on their way between the pins and the FIFO when it shows. A sender of
-packets below the entry rate of section 2.6 can therefore lose groups
-although it respects stat_fifo.
+All ports show 11 while the receiver is out of sync, which includes spi_rst_n.
+Otherwise all ports show 10 during a core reset and while the crossing FIFO
+holds DEPTH - 3 groups or more, as its write side counts them. stat_fifo shows
+10 by the third spi_rx_clk edge after core_rst_n asserts, and the codes of F
+again within 24 spi_rx_clk cycles after it rises. This forced status is a
+warning and not a guarantee. About nine groups are on their way between the
+pins and the FIFO when it shows. A sender of packets below the entry rate of
+section 2.6 can therefore lose groups although it respects stat_fifo.
 
 The status is sent continuously from the core clock domain. A change of F or
 of a level register reaches stat_fifo within 16 spi_rx_clk cycles. A change of
-sync reaches stat_fifo within 16 spi_rx_clk cycles and STATUS[0] within 20. After
-either reset ends the current status is sent again, whatever the state of
-the handshake was.
+sync reaches stat_fifo within 16 spi_rx_clk cycles and STATUS[0] within 20.
+After either reset ends the current status is sent again, whatever the state
+of the handshake was.
 
 4. Egress stream
 ================
@@ -359,11 +360,11 @@ cycles after it is written to its port FIFO.
 Each port FIFO holds 64 entries, and the last slot is kept for an entry that
 closes a packet bad. A data entry that finds its port FIFO holding 63 entries
 or more is dropped. An entry that starts a packet is a data entry, also when
-it closes the packet bad. If its packet has entries in the FIFO, the packet ends bad
-with a zero-byte entry, and the rest of the packet is discarded. If the dropped
-entry is the packet's first, the packet is lost whole. In both cases the port
-discards data until its next SOP, and the packet is counted once in the port's
-DROPPED counter. Other ports are not affected.
+it closes the packet bad. If its packet has entries in the FIFO, the packet
+ends bad with a zero-byte entry, and the rest of the packet is discarded. If
+the dropped entry is the packet's first, the packet is lost whole. In both
+cases the port discards data until its next SOP, and the packet is counted
+once in the port's DROPPED counter. Other ports are not affected.
 
 5. Flow load balancer
 =====================
@@ -493,14 +494,14 @@ Address Name                      Access Reset          Contents
 
 Registers marked RW and RC are reset by core_rst_n. RC counters count up and
 wrap at 2^32. A write of any value to an RC counter clears it, and a read does
-not. The events of the cycle of a write are counted after the clear. A read returns the value before
-the events of its cycle.
+not. The events of the cycle of a write are counted after the clear. A read
+returns the value before the events of its cycle.
 
 PACKETS and BAD_PACKETS count a packet within 16 core_clk cycles of the
 transfer of its EOP entry. The receive counters (DIP4_ERRORS to SYNC_LOSSES)
-reach the register within 16 spi_rx_clk cycles of their event. Receive events in the 16 spi_rx_clk
-cycles before a core or spi reset asserts, or during it, may be lost, or
-counted after a core reset ends.
+reach the register within 16 spi_rx_clk cycles of their event. Receive events
+in the 16 spi_rx_clk cycles before a core or spi reset asserts, or during it,
+may be lost, or counted after a core reset ends.
 
 A level register change with SATISFIED_LEVEL below HUNGRY_LEVEL gives the
 status of the table in section 3, with satisfied taking precedence.

@@ -177,7 +177,10 @@ lines of the checks that took longest and the verdict):
    SIGNOFF PASS spi4rx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 Setup is +0.106 ns at ss and hold +0.044 ns at ff. The release run on the
-same database is given in runs/r11_release_verdict.txt.
+same database (``signoff run --release``, at eight threads, started once
+the record was written, runs/r11_release_verdict.txt) ended SIGNOFF PASS
+with 30 passed, the record check against the renewed runs/signoff.csv
+among them.
 
 The own checks of that ``make signoff`` on the final database read the
 following, so it ended with exit 2 on check-clocks:

@@ -43,7 +43,8 @@ SIGNOFF_FLAGS=--record NUM_THREADS=12` from the working checkout at
 commit 82c47e5, whose testbench came in 2016d5c. No commit after 55c0ada
 changes an input of the flow. Its verdict is SIGNOFF PASS with 29 checks
 passed (runs/r11_signoff_verdict.txt), and the release run on the same
-database (`signoff run --release`) is {REL} (runs/r11_release_verdict.txt).
+database (`signoff run --release`) is SIGNOFF PASS with 30 checks passed,
+the record among them (runs/r11_release_verdict.txt).
 The project's own check-clocks fails on core_clk insertion (3.928 ns
 against 3.5 ns) and skew (0.800 ns against 0.6 ns) at ss, both listed in
 signoff/pending, so `make signoff` ends with exit 2. The record of R11 is
