@@ -537,29 +537,38 @@ proc clock_figures {} {
     lassign [sink_arrivals] groups
     set times [lsort -real [concat {*}[dict values [dict filter $groups script {group times} {
         expr {$group ni {spi_rx_clk line_clk mgmt_clk}}}]]]]
+    dict set result latest [lindex $times end]
     dict set result spread [expr {[lindex $times end] - [lindex $times 0]}]
     return $result
 }
 
 proc report_clock_figures {label stage figures} {
-    dict for {corner values} [dict remove $figures spread] {
+    dict for {corner values} [dict remove $figures latest spread] {
         dict with values {
             eco_report [format "%-8s clock %-10s %-13s setup %8.3f ns  hold %8.3f ns  core_clk insertion %6.3f ns  skew %6.3f ns" \
                 $label $stage $corner $setup $hold $insertion $skew]
         }
     }
-    eco_report [format "%-8s clock %-10s core_clk spread of the latest sink arrivals at ss_100C_1v60 %.3f ns" \
-        $label $stage [dict get $figures spread]]
+    eco_report [format "%-8s clock %-10s core_clk latest sink %.3f ns and spread of the latest sink arrivals %.3f ns at ss_100C_1v60" \
+        $label $stage [dict get $figures latest] [dict get $figures spread]]
 }
 
-# Warnings of a clock repair, which stay in the report
+# The core_clk tree at ss after a repair against the figures before the
+# round. The latest sink arrival and the spread of the latest arrivals are
+# what the clock check holds against its insertion and skew limits. A
+# repair that makes either later or wider, to the picosecond that the report
+# gives, fails the stage, whether or not the figure was within its limit
+# before. Hold misses stay warnings, since the passes repair them.
 proc compare_clock_figures {label stage before after hold_after} {
-    set corner ss_100C_1v60
-    set early [dict get $before $corner insertion]
-    set late [dict get $after $corner insertion]
-    if {$late > $early} {
-        eco_report [format "%-8s clock %-10s WARNING core_clk insertion at %s later than before the round: %.3f ns, was %.3f ns" \
-            $label $stage $corner $late $early]
+    set failed {}
+    foreach {figure name} {latest insertion spread skew} {
+        set was [format %.3f [dict get $before $figure]]
+        set now [format %.3f [dict get $after $figure]]
+        if {$now > $was} {
+            eco_report [format "%-8s clock %-10s FAIL core_clk %s at ss_100C_1v60 %.3f ns, %.3f ns before the round" \
+                $label $stage $name $now $was]
+            lappend failed $name
+        }
     }
     foreach mode {func shift} {
         dict for {corner slacks} [dict get $hold_after $mode] {
@@ -568,6 +577,9 @@ proc compare_clock_figures {label stage before after hold_after} {
                 eco_report [format "%-8s clock %-10s WARNING hold fails in %s at %s: %.3f ns" $label $stage $mode $corner $hold]
             }
         }
+    }
+    if {[llength $failed]} {
+        error "eco: $label made the core_clk [join $failed { and }] at ss worse than before the round, see 6_3_eco.txt"
     }
 }
 
@@ -814,12 +826,11 @@ if {$pass > $max_passes} {
 # Checkpoint
 # ----------------------------------------------------------------------------
 
-# Clock figures on the parasitics that the checkpoint is saved with
-if {[llength $clock_changed]} {
-    set clock_saved [clock_figures]
-    report_clock_figures $label saved $clock_saved
-    compare_clock_figures $label saved $clock_before $clock_saved $latest
-}
+# Clock figures on the parasitics that the checkpoint is saved with, which
+# every round holds against the figures before it
+set clock_saved [clock_figures]
+report_clock_figures $label saved $clock_saved
+compare_clock_figures $label saved $clock_before $clock_saved [expr {[info exists latest] ? $latest : $before}]
 
 set cells [changed_cells $cells_before]
 set touched [nets_of [changed_nets $nets_before] $cells]
