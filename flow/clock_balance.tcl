@@ -3,6 +3,40 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Clusters
+# ----------------------------------------------------------------------------
+
+# Clusters of items {x y object}, x and y in database units, of up to size
+# items within span microns, cut by recursive bisection across the longer
+# side
+proc cluster {items size span} {
+    set count [llength $items]
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    if {$count <= 1 || ($count <= $size && max($width, $height) <= $span * $dbu)} {
+        return [list $items]
+    }
+    set parts [expr {max(2, int(ceil(double($count) / $size)))}]
+    set items [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+    set cut [expr {round(double($count) * ($parts / 2) / $parts)}]
+    return [concat [cluster [lrange $items 0 [expr {$cut - 1}]] $size $span] \
+        [cluster [lrange $items $cut end] $size $span]]
+}
+
+proc centroid {items} {
+    set sum_x 0
+    set sum_y 0
+    foreach item $items {
+        incr sum_x [lindex $item 0]
+        incr sum_y [lindex $item 1]
+    }
+    return [list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]]
+}
+
+# ----------------------------------------------------------------------------
 # Sink arrivals
 # ----------------------------------------------------------------------------
 
@@ -80,35 +114,83 @@ proc connect_supplies {inst} {
     }
 }
 
+# Takes out the delay cell that drives a leaf, whose input net the leaf
+# takes back
+proc remove_leaf_delay {leaf delay} {
+    set input [[$delay findITerm A] getNet]
+    set output [[$delay findITerm X] getNet]
+    set held [$leaf isDoNotTouch]
+    $leaf setDoNotTouch 0
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect $input
+    $leaf setDoNotTouch $held
+    $delay setDoNotTouch 0
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $output
+}
+
 # Leaves whose sinks are clocked more than the skew target before the latest
-# sink of their clock (core_clk or spi_rx_clk) are slowed by a clkbuf_2
-# ahead of the leaf, about 0.2 ns at ss, one more each round while they
-# stay early. The leaves keep their clkbuf_16, because leaves sized down to
-# clkbuf_8 broke sign-off's 150 ps sink slew at tt (run T1). Nothing is made
-# faster, so the latest arrival stays where the trees put it. Returns the
-# delay cells that it added.
-proc balance_leaves {skew_target suffix estimate} {
+# sink of their clock (core_clk or spi_rx_clk) are slowed by a delay cell
+# ahead of the leaf, one more each round while they stay early. The leaves
+# keep their clkbuf_16, because leaves sized down to clkbuf_8 broke
+# sign-off's 150 ps sink slew at tt (run T1). The delay cell that takes the
+# leaf's place on the root net is a clkbuf_16, with the leaf's own input and
+# gate area, about 0.3 ns at ss, and the ones behind it are clkbuf_2, about
+# 0.2 ns. With a clkbuf_2 there, whose gate area is a quarter of the leaf's,
+# the long root nets of run R11 took 1,037 diodes on 250 nets in the antenna
+# repair of the global-route stage, up to 134 on one net, whose load made
+# its leaves the latest of the tree.
+#
+# The latest arrival of each clock in the first round is the ceiling of
+# every later round, so nothing is made later than the trees put it. A step
+# can be longer than the skew target, and a leaf that the last round's delay
+# cell took past the ceiling loses that cell again and is left early.
+# Leaves named in skip are left as they are. Returns the delay cells that
+# it added.
+proc balance_leaves {skew_target suffix estimate {skip {}}} {
     set block [ord::get_db_block]
     set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
-    set added {}
-    for {set round 1} {$round <= 12} {incr round} {
+    set first_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+    set added [dict create]
+    set last [dict create]
+    set left 0
+    for {set round 1} {1} {incr round} {
         lassign [sink_arrivals] groups leaves leaf_clocks
-        set latest [dict create]
-        dict set latest core_clk [tcl::mathfunc::max {*}[concat {*}[dict values [dict filter $groups script {group times} {
-            expr {$group ni {spi_rx_clk line_clk mgmt_clk}}}]]]]
-        dict set latest spi_rx_clk [tcl::mathfunc::max {*}[dict get $groups spi_rx_clk]]
-        set slowed 0
+        if {$round == 1} {
+            set ceiling [dict create]
+            dict set ceiling core_clk [tcl::mathfunc::max {*}[concat {*}[dict values [dict filter $groups script {group times} {
+                expr {$group ni {spi_rx_clk line_clk mgmt_clk}}}]]]]
+            dict set ceiling spi_rx_clk [tcl::mathfunc::max {*}[dict get $groups spi_rx_clk]]
+        }
+        set reverted 0
+        dict for {name delay} $last {
+            if {[tcl::mathfunc::max {*}[dict get $leaves $name]] > [dict get $ceiling [dict get $leaf_clocks $name]]} {
+                dict unset added [$delay getName]
+                remove_leaf_delay [$block findInst $name] $delay
+                lappend skip $name
+                incr left
+                incr reverted
+            }
+        }
+        if {$reverted} {
+            {*}$estimate
+            lassign [sink_arrivals] groups leaves leaf_clocks
+        }
+        set last [dict create]
+        if {$round > 12} {
+            break
+        }
         dict for {name times} $leaves {
-            set floor [expr {[dict get $latest [dict get $leaf_clocks $name]] - $skew_target}]
-            set deficit [expr {$floor - [tcl::mathfunc::min {*}$times]}]
-            if {$deficit <= 0 || ![string match *_leaf_* $name]} {
+            set floor [expr {[dict get $ceiling [dict get $leaf_clocks $name]] - $skew_target}]
+            if {[tcl::mathfunc::min {*}$times] >= $floor || ![string match *_leaf_* $name] || $name in $skip} {
                 continue
             }
             set leaf [$block findInst $name]
             set held [$leaf isDoNotTouch]
             $leaf setDoNotTouch 0
             set input [[$leaf findITerm A] getNet]
-            set delay [odb::dbInst_create $block $delay_master ${name}_${suffix}$round]
+            set master [expr {[leaf_delay $leaf] eq "NULL" ? $first_master : $delay_master}]
+            set delay [odb::dbInst_create $block $master ${name}_${suffix}$round]
             $delay setLocation {*}[$leaf getLocation]
             $delay setPlacementStatus PLACED
             set net [odb::dbNet_create $block ${name}_${suffix}ed$round]
@@ -120,20 +202,219 @@ proc balance_leaves {skew_target suffix estimate} {
             $leaf setDoNotTouch $held
             connect_supplies $delay
             $delay setDoNotTouch 1
-            lappend added $delay
-            incr slowed
+            dict set added [$delay getName] $delay
+            dict set last $name $delay
         }
-        puts [format "balance round %d: latest %.3f (core_clk), %.3f (spi_rx_clk), %d leaves slowed" $round \
-            [dict get $latest core_clk] [dict get $latest spi_rx_clk] $slowed]
-        if {!$slowed} {
+        puts [format "balance round %d: ceiling %.3f (core_clk), %.3f (spi_rx_clk), %d leaves slowed, %d steps past the ceiling taken back" \
+            $round [dict get $ceiling core_clk] [dict get $ceiling spi_rx_clk] [dict size $last] $reverted]
+        if {![dict size $last]} {
             break
         }
         {*}$estimate
     }
-    if {$slowed} {
-        utl::warn CTS 901 "balancing ended with $slowed leaves still early after [expr {$round - 1}] rounds"
+    if {$round > 12} {
+        utl::warn CTS 901 "balancing ended after 12 rounds with leaves still early"
+    }
+    if {$left} {
+        puts "balance: $left leaves left early, since one more step would have taken them past the ceiling"
+    }
+    return [dict values $added]
+}
+
+# ----------------------------------------------------------------------------
+# Late side of the core_clk tree
+# ----------------------------------------------------------------------------
+
+# Splits a clkbuf_16's loads in parallel. The loads are cut by recursive
+# bisection across the longer side into parts of at most half of them
+# within 250 um. The part nearest the driver stays on it, and each other
+# part gets a clkbuf_16 of its own beside it, driven from the same input,
+# named name_1, name_2 and so on. No stage is added. Each diode goes with
+# the load nearest to it, since the antenna repair places a diode beside
+# the gate that it protects. Returns the new buffers.
+proc parallel_split {inst name} {
+    set block [ord::get_db_block]
+    set net [[$inst findITerm X] getNet]
+    set input [[$inst findITerm A] getNet]
+    set items {}
+    set diodes {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+            lappend diodes $iterm
+        } else {
+            lassign [$iterm getAvgXY] - x y
+            lappend items [list $x $y $iterm]
+        }
+    }
+    if {[llength $items] < 2} {
+        error "parallel_split: [$inst getName] has [llength $items] load"
+    }
+    lassign [$inst getLocation] x y
+    set parts {}
+    foreach part [cluster $items [expr {([llength $items] + 1) / 2}] 250] {
+        lassign [centroid $part] part_x part_y
+        lappend parts [list [expr {abs($part_x - $x) + abs($part_y - $y)}] $part]
+    }
+    set parts [lsort -integer -index 0 $parts]
+
+    # Part of each load, the driver's own part being 0
+    set part_of [dict create]
+    set index 0
+    foreach entry $parts {
+        foreach item [lindex $entry 1] {
+            dict set part_of [lindex $item 2] $index
+        }
+        incr index
+    }
+    set moves {}
+    foreach diode $diodes {
+        lassign [$diode getAvgXY] - diode_x diode_y
+        set nearest {}
+        set best inf
+        foreach item $items {
+            set distance [expr {abs([lindex $item 0] - $diode_x) + abs([lindex $item 1] - $diode_y)}]
+            if {$distance < $best} {
+                set best $distance
+                set nearest [lindex $item 2]
+            }
+        }
+        lappend moves [list $diode [dict get $part_of $nearest]]
+    }
+
+    # New drivers, with the loads and diodes of their parts
+    set net_held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set input_held [$input isDoNotTouch]
+    $input setDoNotTouch 0
+    set added {}
+    set part_nets [list $net]
+    set k 0
+    foreach entry [lrange $parts 1 end] {
+        set part_name ${name}_[incr k]
+        if {[$block findInst $part_name] ne "NULL" || [$block findNet ${part_name}_clk] ne "NULL"} {
+            error "parallel_split: $part_name exists already"
+        }
+        set buffer [odb::dbInst_create $block [$inst getMaster] $part_name]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set part_net [odb::dbNet_create $block ${part_name}_clk]
+        $part_net setSigType CLOCK
+        foreach item [lindex $entry 1] {
+            set iterm [lindex $item 2]
+            set load [$iterm getInst]
+            set held [$load isDoNotTouch]
+            $load setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $part_net
+            $load setDoNotTouch $held
+        }
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm X] connect $part_net
+        connect_supplies $buffer
+        $buffer setDoNotTouch 1
+        lappend added $buffer
+        lappend part_nets $part_net
+    }
+    foreach move $moves {
+        lassign $move diode index
+        if {$index} {
+            set cell [$diode getInst]
+            set held [$cell isDoNotTouch]
+            $cell setDoNotTouch 0
+            $diode disconnect
+            $diode connect [lindex $part_nets $index]
+            $cell setDoNotTouch $held
+        }
+    }
+    foreach part_net $part_nets {
+        $part_net setDoNotTouch $net_held
+    }
+    $input setDoNotTouch $input_held
+    return $added
+}
+
+# Core_clk root buffers whose loads see more than slew_limit at ss are split
+# in parallel. In run R11 the latest core_clk sinks at ss hung on root nets
+# of 0.39 to 0.50 pF once routed, whose far loads saw 0.60 to 0.80 ns of
+# slew and whose leaves took 0.52 to 0.60 ns against about 0.3 ns
+# elsewhere. Returns the buffers that it added.
+proc split_slow_roots {slew_limit} {
+    set block [ord::get_db_block]
+    set added {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match *_root_* $name] || [string match *_root_*_* $name] ||
+            [[$inst getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_16" ||
+            [clock_root [[$inst findITerm A] getNet]] ne "core_clk"} {
+            continue
+        }
+        set slew 0
+        set loads 0
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+                set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                set slew [expr {max($slew, [get_property $pin slew_max])}]
+                incr loads
+            }
+        }
+        if {$slew <= $slew_limit || $loads < 2} {
+            continue
+        }
+        set parts [parallel_split $inst ${name}_part]
+        lappend added {*}$parts
+        puts [format "split %s: %.3f ns of slew at its loads, %d loads, %d new drivers" $name $slew $loads [llength $parts]]
     }
     return $added
+}
+
+# A balancing delay cell that drives a leaf, or NULL
+proc leaf_delay {leaf} {
+    set driver [[[$leaf findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+        return NULL
+    }
+    set inst [$driver getInst]
+    if {![string match "[$leaf getName]_*delay*" [$inst getName]]} {
+        return NULL
+    }
+    return $inst
+}
+
+# Core_clk leaves that a balancing delay cell makes later than every leaf
+# without one lose the delay cell next to them. Arrivals that moved after
+# the balancing, by the repair and the diodes of the stage, made such leaves
+# the latest of run R11 at global route (cg_stats_leaf_23 at 3.843 ns, 0.29
+# ns after the balancing). Returns the leaves that lost a delay cell.
+proc trim_late_leaves {} {
+    set block [ord::get_db_block]
+    lassign [sink_arrivals] groups leaves leaf_clocks
+    set ceiling 0
+    dict for {name times} $leaves {
+        if {[dict get $leaf_clocks $name] eq "core_clk" && [string match *_leaf_* $name] &&
+            [leaf_delay [$block findInst $name]] eq "NULL"} {
+            set ceiling [expr {max($ceiling, [tcl::mathfunc::max {*}$times])}]
+        }
+    }
+    set trimmed {}
+    dict for {name times} $leaves {
+        if {[dict get $leaf_clocks $name] ne "core_clk" || ![string match *_leaf_* $name]} {
+            continue
+        }
+        set leaf [$block findInst $name]
+        set delay [leaf_delay $leaf]
+        if {$delay eq "NULL" || [tcl::mathfunc::max {*}$times] <= $ceiling} {
+            continue
+        }
+        puts [format "trim %s: %.3f ns against %.3f ns, %s taken out" $name \
+            [tcl::mathfunc::max {*}$times] $ceiling [$delay getName]]
+        remove_leaf_delay $leaf $delay
+        lappend trimmed $name
+    }
+    puts [format "trim: latest leaf without a delay cell %.3f ns, %d leaves trimmed" $ceiling [llength $trimmed]]
+    return $trimmed
 }
 
 # repair_antennas and the detailed placer leave the cells that they move

@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/procedures.tcl
+source flow/clock_balance.tcl
 set_thread_count $threads
 
 read_db $build/4_place.odb
@@ -164,33 +165,6 @@ set root_share   0.2
 set root_limit   6
 set fanout_size  8
 
-# Items are {x y object}
-proc cluster {items size span} {
-    set count [llength $items]
-    set xs [lmap item $items {lindex $item 0}]
-    set ys [lmap item $items {lindex $item 1}]
-    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$count <= 1 || ($count <= $size && max($width, $height) <= $span * $::dbu)} {
-        return [list $items]
-    }
-    set parts [expr {max(2, int(ceil(double($count) / $size)))}]
-    set items [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
-    set cut [expr {round(double($count) * ($parts / 2) / $parts)}]
-    return [concat [cluster [lrange $items 0 [expr {$cut - 1}]] $size $span] \
-        [cluster [lrange $items $cut end] $size $span]]
-}
-
-proc centroid {items} {
-    set sum_x 0
-    set sum_y 0
-    foreach item $items {
-        incr sum_x [lindex $item 0]
-        incr sum_y [lindex $item 1]
-    }
-    return [list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]]
-}
-
 # A buffer at a point, its output on a new clock net that takes the loads
 proc tree_buffer {name x y input loads} {
     global block tree_buffer tree_cells
@@ -297,7 +271,6 @@ estimate_parasitics -placement
 # Balancing
 # ----------------------------------------------------------------------------
 
-source flow/clock_balance.tcl
 lappend tree_cells {*}[balance_leaves 0.45 delay {estimate_parasitics -placement}]
 report_arrivals [lindex [sink_arrivals] 0]
 

@@ -355,161 +355,6 @@ proc clock_misses {} {
     return $misses
 }
 
-# Routed wire of a net as a graph of its vertices. A vertex that lies on a
-# segment splits it, so that T-junctions connect, and the vertices on one
-# pin connect through the pin's shapes, which the router uses as wire.
-proc wire_graph {net} {
-    set segments {}
-    set nodes [dict create]
-    set paths [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set shape [odb::dbWirePathShape]
-    $paths begin [$net getWire]
-    while {[$paths getNextPath $path]} {
-        set point [$path cget -point]
-        set from [list [$point getX] [$point getY]]
-        dict set nodes $from 1
-        while {[$paths getNextShape $shape]} {
-            set point [$shape cget -point]
-            set to [list [$point getX] [$point getY]]
-            dict set nodes $to 1
-            if {$to ne $from} {
-                lappend segments [list $from $to]
-            }
-            set from $to
-        }
-    }
-    set edges [dict create]
-    foreach iterm [$net getITerms] {
-        set box [$iterm getBBox]
-        set inside {}
-        foreach node [dict keys $nodes] {
-            lassign $node x y
-            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-                lappend inside $node
-            }
-        }
-        foreach from $inside {
-            foreach to $inside {
-                if {$from ne $to} {
-                    set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
-                    dict lappend edges $from [list $to $length]
-                }
-            }
-        }
-    }
-
-    foreach segment $segments {
-        lassign $segment from to
-        lassign $from x0 y0
-        lassign $to x1 y1
-        set on {}
-        foreach node [dict keys $nodes] {
-            lassign $node x y
-            if {($x0 == $x1 && $x == $x0 && $y >= min($y0, $y1) && $y <= max($y0, $y1)) ||
-                ($y0 == $y1 && $y == $y0 && $x >= min($x0, $x1) && $x <= max($x0, $x1))} {
-                lappend on [list [expr {abs($x - $x0) + abs($y - $y0)}] $node]
-            }
-        }
-        set previous {}
-        foreach item [lsort -real -index 0 $on] {
-            set node [lindex $item 1]
-            if {$previous ne "" && $previous ne $node} {
-                set length [expr {abs([lindex $node 0] - [lindex $previous 0]) + abs([lindex $node 1] - [lindex $previous 1])}]
-                dict lappend edges $previous [list $node $length]
-                dict lappend edges $node [list $previous $length]
-            }
-            set previous $node
-        }
-    }
-    return $edges
-}
-
-proc nearest_node {edges iterm} {
-    lassign [$iterm getAvgXY] - x y
-    set best {}
-    set best_distance inf
-    foreach node [dict keys $edges] {
-        set distance [expr {abs([lindex $node 0] - $x) + abs([lindex $node 1] - $y)}]
-        if {$distance < $best_distance} {
-            set best $node
-            set best_distance $distance
-        }
-    }
-    return $best
-}
-
-# Split point of a routed clock net, halfway along the path to its farthest
-# load, with the loads beyond it. Lengths in microns.
-proc split_point {net} {
-    set edges [wire_graph $net]
-    if {![dict size $edges]} {
-        return {}
-    }
-    set driver [$net getFirstOutput]
-    set source [nearest_node $edges $driver]
-    set distance [dict create $source 0]
-    set previous [dict create]
-    set queue [list $source]
-    while {[llength $queue]} {
-        set node [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        foreach edge [dict get $edges $node] {
-            lassign $edge next length
-            set through [expr {[dict get $distance $node] + $length}]
-            if {![dict exists $distance $next] || $through < [dict get $distance $next]} {
-                dict set distance $next $through
-                dict set previous $next $node
-                lappend queue $next
-            }
-        }
-    }
-    set loads {}
-    set far {}
-    set far_distance -1
-    foreach iterm [$net getITerms] {
-        if {$iterm eq $driver || [$iterm getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set node [nearest_node $edges $iterm]
-        if {![dict exists $distance $node]} {
-            continue
-        }
-        lappend loads [list $iterm $node]
-        if {[dict get $distance $node] > $far_distance} {
-            set far $node
-            set far_distance [dict get $distance $node]
-        }
-    }
-    if {$far_distance <= 0} {
-        return {}
-    }
-    set target [expr {$far_distance / 2.0}]
-    set node $far
-    while {[dict exists $previous $node] && [dict get $distance [dict get $previous $node]] > $target} {
-        set node [dict get $previous $node]
-    }
-    set before [dict get $previous $node]
-    set part [expr {($target - [dict get $distance $before]) / double([dict get $distance $node] - [dict get $distance $before])}]
-    lassign $before x0 y0
-    lassign $node x1 y1
-    set x [expr {round($x0 + ($x1 - $x0) * $part)}]
-    set y [expr {round($y0 + ($y1 - $y0) * $part)}]
-    set beyond {}
-    set downstream 0
-    foreach item $loads {
-        lassign $item iterm load
-        for {set step $load} {[dict exists $previous $step] && $step ne $node} {set step [dict get $previous $step]} {}
-        if {$step eq $node} {
-            lappend beyond $iterm
-            set downstream [expr {max($downstream, [dict get $distance $load] - $target)}]
-        }
-    }
-    set micron [[ord::get_db_block] getDbUnitsPerMicron]
-    return [dict create x $x y $y loads $beyond path [expr {$far_distance / double($micron)}] \
-        upstream [expr {$target / $micron}] downstream [expr {$downstream / double($micron)}]]
-}
-
 proc eco_report {line} {
     global build
     set channel [open $build/reports/6_3_eco.txt a]
@@ -586,14 +431,18 @@ proc compare_clock_figures {label stage before after hold_after} {
 set clock_sizes {1 2 4 8 16}
 
 # A clock net that misses its slew or capacitance limit gets a larger
-# driver of the clkbuf family, or where the driver is already the largest,
-# a clkbuf_16 halfway along its routed path that drives the loads beyond.
-# Returns each split as its near net, far net and buffer. Every net that
-# it leaves is named in the report with the reason.
+# driver of the clkbuf family, or where the driver is already a clkbuf_16,
+# clkbuf_16s beside it that are driven from the same input and take the
+# parts of the loads farther from it. A split in series, a clkbuf_16 halfway
+# along the routed path, added a stage ahead of the loads beyond it, which
+# in run R11 made two root nets' leaves the latest of the tree (insertion
+# 3.766 to 3.899 ns, spread 0.638 to 0.771 ns at ss). A split in parallel
+# adds no stage and halves the load on each driver. Returns each split as
+# its near net, far net and buffer. Every net that it leaves is named in the
+# report with the reason.
 proc repair_clock_misses {label misses} {
-    global clock_sizes clock_split_buffer clock_min_split round
+    global clock_sizes round
     set block [ord::get_db_block]
-    set micron [$block getDbUnitsPerMicron]
     set splits {}
     dict for {name miss} $misses {
         set net [dict get $miss net]
@@ -615,59 +464,37 @@ proc repair_clock_misses {label misses} {
             eco_report "$text, driver [$inst getName] resized from clkbuf_$size to clkbuf_$larger"
             continue
         }
-        if {[$net getWire] eq "NULL"} {
-            eco_report "$text, not repaired: $master drives it and it has no routed wire to split"
+        if {$master ne "sky130_fd_sc_hd__clkbuf_16"} {
+            eco_report "$text, not repaired: $master drives it"
             continue
         }
-        set split [split_point $net]
-        if {![dict size $split] || ![llength [dict get $split loads]]} {
-            eco_report "$text, not repaired: no load found beyond the middle of its routed path"
-            continue
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+                incr loads
+            }
         }
-        if {[dict get $split path] < $clock_min_split} {
-            eco_report [format "%s, not repaired: %s drives it over %.0f um only, too short to split" \
-                $text $master [dict get $split path]]
+        if {$loads < 2} {
+            eco_report "$text, not repaired: a clkbuf_16 drives its one load"
             continue
         }
 
         # The buffer takes the driver's name, so that it is classed with it
         set buffer_name [$inst getName]_split$round
-        set net_name ${buffer_name}_clk
-        if {[$block findInst $buffer_name] ne "NULL" || [$block findNet $net_name] ne "NULL"} {
-            eco_report "$text, not repaired: $buffer_name or $net_name exists already"
+        if {[$block findInst ${buffer_name}_1] ne "NULL"} {
+            eco_report "$text, not repaired: ${buffer_name}_1 exists already"
             continue
         }
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_split_buffer] $buffer_name]
-        set width [[$buffer getMaster] getWidth]
-        set height [[$buffer getMaster] getHeight]
-        $buffer setLocation [expr {[dict get $split x] - $width / 2}] [expr {[dict get $split y] - $height / 2}]
-        $buffer setPlacementStatus PLACED
-        set net_held [$net isDoNotTouch]
-        set far [odb::dbNet_create $block $net_name]
-        $far setSigType CLOCK
-        $far setDoNotTouch $net_held
-        if {$net_held} {
-            lappend ::held $far
+        foreach buffer [parallel_split $inst $buffer_name] {
+            set far [[$buffer findITerm X] getNet]
+            if {[$far isDoNotTouch]} {
+                lappend ::held $far
+            }
+            set moved [expr {[llength [$far getITerms]] - 1}]
+            eco_report [format "%s, split in parallel by %s (clkbuf_16) beside %s, %d of %d loads to it" \
+                $text [$buffer getName] [$inst getName] $moved $loads]
+            lappend splits [list $net $far $buffer [dict get $miss limit]]
         }
-        $net setDoNotTouch 0
-        foreach iterm [dict get $split loads] {
-            set load [$iterm getInst]
-            set held [$load isDoNotTouch]
-            $load setDoNotTouch 0
-            $iterm disconnect
-            $iterm connect $far
-            $load setDoNotTouch $held
-        }
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $far
-        $net setDoNotTouch $net_held
-        connect_supplies $buffer
-        $buffer setDoNotTouch 1
-        eco_report [format "%s, split by %s (%s) aimed at %.1f %.1f um before legalization, %d loads beyond, routed path %.0f um, halves %.0f and %.0f um" \
-            $text $buffer_name [string map {sky130_fd_sc_hd__ {}} $clock_split_buffer] [expr {[dict get $split x] / double($micron)}] \
-            [expr {[dict get $split y] / double($micron)}] [llength [dict get $split loads]] [dict get $split path] \
-            [dict get $split upstream] [dict get $split downstream]]
-        lappend splits [list $net $far $buffer [dict get $miss limit]]
     }
     return $splits
 }
@@ -760,8 +587,6 @@ set wired [lmap net [signal_nets] {expr {[$net getWire] eq "NULL" ? [continue] :
 
 # Clock nets come first, so that the hold repair of the passes sees the
 # new clock arrivals. The data repair leaves clock nets alone.
-set clock_split_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_min_split    100.0
 set clock_before [clock_figures]
 report_clock_figures $label before $clock_before
 set misses [clock_misses]

@@ -198,6 +198,57 @@ check_antennas
 if {[ant::antenna_violation_count] > 0} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30
 }
+
+# ----------------------------------------------------------------------------
+# Final balancing of core_clk
+# ----------------------------------------------------------------------------
+
+# The repair and the diodes after the first balancing moved the arrivals:
+# in run R11 the core_clk spread at ss was 0.552 ns at the end of this stage
+# against the 0.25 ns balanced, and 0.638 ns once routed and extracted, with
+# the latest sinks behind slow root nets and behind delay cells that the
+# diodes had made late. On the stage's final parasitics, root nets whose
+# loads see more than 0.5 ns of slew are split in parallel, leaves that a
+# delay cell makes later than every leaf without one lose delay cells, in
+# up to three rounds, and the early leaves are balanced to 0.3 ns again.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+lassign [sink_arrivals] groups
+report_arrivals $groups
+global_route -start_incremental
+set parts [split_slow_roots 0.5]
+route_delays
+set trimmed {}
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set cut [trim_late_leaves]
+    if {![llength $cut]} {
+        break
+    }
+    lappend trimmed {*}$cut
+    route_delays
+}
+set final_delays [balance_leaves 0.3 final_delay route_delays $trimmed]
+legalize_cells
+firm_clock_cells
+global_route -end_incremental -congestion_report_file $build/reports/6_1_grt_final_congestion.rpt
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+check_antennas
+if {[ant::antenna_violation_count] > 0} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30
+}
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+lassign [sink_arrivals] groups
+report_arrivals $groups
+set core_times [lsort -real [concat {*}[dict values [dict filter $groups script {group times} {
+    expr {$group ni {spi_rx_clk line_clk mgmt_clk}}}]]]]
+set report [open $build/reports/6_1_grt.txt a]
+puts $report [format "final balancing: %d drivers from split root nets, %d delay cells taken out, %d added" \
+    [llength $parts] [llength $trimmed] [llength $final_delays]]
+puts $report [format "core_clk at ss: latest sink %.3f ns, spread %.3f ns" [lindex $core_times end] \
+    [expr {[lindex $core_times end] - [lindex $core_times 0]}]]
+close $report
 firm_clock_cells
 check_placement -verbose
 global_connect
