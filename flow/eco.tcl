@@ -266,7 +266,7 @@ proc repair {} {
     read_constraints constraints/func.sdc
 }
 
-# Only new and resized cells move in the legalization, firm ones too, since
+# Only new, resized and moved cells move in the legalization, firm ones too, since
 # a resized cell can overlap its neighbours. The others are held where they
 # are routed. Every cell gets its status back afterwards.
 proc legalize_changed {cells_before} {
@@ -274,7 +274,8 @@ proc legalize_changed {cells_before} {
     set changed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+        if {![dict exists $cells_before $name] || [lrange [dict get $cells_before $name] 0 1] ne \
+                [list [[$inst getMaster] getName] [$inst getLocation]]} {
             lappend changed $inst
             $inst setPlacementStatus PLACED
         } elseif {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED}} {
@@ -355,6 +356,152 @@ proc clock_misses {} {
     return $misses
 }
 
+# Routed wire of a net as a graph of its vertices. A vertex that lies on a
+# segment splits it, so that T-junctions connect, and the vertices on one
+# pin connect through the pin's shapes, which the router uses as wire.
+proc wire_graph {net} {
+    set segments {}
+    set nodes [dict create]
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+        set point [$path cget -point]
+        set from [list [$point getX] [$point getY]]
+        dict set nodes $from 1
+        while {[$paths getNextShape $shape]} {
+            set point [$shape cget -point]
+            set to [list [$point getX] [$point getY]]
+            dict set nodes $to 1
+            if {$to ne $from} {
+                lappend segments [list $from $to]
+            }
+            set from $to
+        }
+    }
+    set edges [dict create]
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        set inside {}
+        foreach node [dict keys $nodes] {
+            lassign $node x y
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                lappend inside $node
+            }
+        }
+        foreach from $inside {
+            foreach to $inside {
+                if {$from ne $to} {
+                    set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+                    dict lappend edges $from [list $to $length]
+                }
+            }
+        }
+    }
+
+    foreach segment $segments {
+        lassign $segment from to
+        lassign $from x0 y0
+        lassign $to x1 y1
+        set on {}
+        foreach node [dict keys $nodes] {
+            lassign $node x y
+            if {($x0 == $x1 && $x == $x0 && $y >= min($y0, $y1) && $y <= max($y0, $y1)) ||
+                ($y0 == $y1 && $y == $y0 && $x >= min($x0, $x1) && $x <= max($x0, $x1))} {
+                lappend on [list [expr {abs($x - $x0) + abs($y - $y0)}] $node]
+            }
+        }
+        set previous {}
+        foreach item [lsort -real -index 0 $on] {
+            set node [lindex $item 1]
+            if {$previous ne "" && $previous ne $node} {
+                set length [expr {abs([lindex $node 0] - [lindex $previous 0]) + abs([lindex $node 1] - [lindex $previous 1])}]
+                dict lappend edges $previous [list $node $length]
+                dict lappend edges $node [list $previous $length]
+            }
+            set previous $node
+        }
+    }
+    return $edges
+}
+
+proc nearest_node {edges iterm} {
+    lassign [$iterm getAvgXY] - x y
+    set best {}
+    set best_distance inf
+    foreach node [dict keys $edges] {
+        set distance [expr {abs([lindex $node 0] - $x) + abs([lindex $node 1] - $y)}]
+        if {$distance < $best_distance} {
+            set best $node
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# Point halfway along the routed path from a net's driver to one of its
+# loads, taken at the nearest vertex of the path that lies outside every
+# macro, with the path's length in microns
+proc path_midpoint {net iterm} {
+    set edges [wire_graph $net]
+    if {![dict size $edges]} {
+        return {}
+    }
+    set source [nearest_node $edges [$net getFirstOutput]]
+    set distance [dict create $source 0]
+    set previous [dict create]
+    set queue [list $source]
+    while {[llength $queue]} {
+        set node [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach edge [dict get $edges $node] {
+            lassign $edge next length
+            set through [expr {[dict get $distance $node] + $length}]
+            if {![dict exists $distance $next] || $through < [dict get $distance $next]} {
+                dict set distance $next $through
+                dict set previous $next $node
+                lappend queue $next
+            }
+        }
+    }
+    set target [nearest_node $edges $iterm]
+    if {![dict exists $distance $target] || [dict get $distance $target] <= 0} {
+        return {}
+    }
+    set half [expr {[dict get $distance $target] / 2.0}]
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend boxes [$inst getBBox]
+        }
+    }
+    set best {}
+    set best_gap inf
+    for {set node $target} {1} {set node [dict get $previous $node]} {
+        lassign $node x y
+        set inside 0
+        foreach box $boxes {
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                set inside 1
+            }
+        }
+        set gap [expr {abs([dict get $distance $node] - $half)}]
+        if {!$inside && $gap < $best_gap} {
+            set best $node
+            set best_gap $gap
+        }
+        if {![dict exists $previous $node]} {
+            break
+        }
+    }
+    if {$best eq {}} {
+        return {}
+    }
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list {*}$best [expr {[dict get $distance $target] / double($micron)}]]
+}
+
 proc eco_report {line} {
     global build
     set channel [open $build/reports/6_3_eco.txt a]
@@ -429,19 +576,19 @@ proc compare_clock_figures {label stage before after hold_after} {
 }
 
 set clock_sizes {1 2 4 8 16}
+set clock_min_move 200.0
 
 # A clock net that misses its slew or capacitance limit gets a larger
-# driver of the clkbuf family, or where the driver is already a clkbuf_16,
-# clkbuf_16s beside it that are driven from the same input and take the
-# parts of the loads farther from it. A split in series, a clkbuf_16 halfway
-# along the routed path, added a stage ahead of the loads beyond it, which
-# in run R11 made two root nets' leaves the latest of the tree (insertion
-# 3.766 to 3.899 ns, spread 0.638 to 0.771 ns at ss). A split in parallel
-# adds no stage and halves the load on each driver. Returns each split as
-# its near net, far net and buffer. Every net that it leaves is named in the
-# report with the reason.
+# driver of the clkbuf family. Where the driver is already a clkbuf_16, the
+# balancing delay cells among its loads that lie more than clock_min_move
+# along the route move halfway along it, and a net without such loads gets
+# clkbuf_16s beside its driver, driven from the same input, that take the
+# parts of the loads farther from it. Neither adds a stage ahead of the
+# loads, where a buffer in series would make them later. Returns each split
+# as its near net, far net and buffer. Every net that it leaves is named in
+# the report with the reason.
 proc repair_clock_misses {label misses} {
-    global clock_sizes round
+    global clock_sizes clock_min_move round
     set block [ord::get_db_block]
     set splits {}
     dict for {name miss} $misses {
@@ -468,6 +615,36 @@ proc repair_clock_misses {label misses} {
             eco_report "$text, not repaired: $master drives it"
             continue
         }
+
+        # A balancing delay cell at the far end of the net moves halfway
+        # along its routed path, where it drives the rest of the way to its
+        # leaf, so that the run is cut in two without a stage added
+        set moved 0
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match *_leaf_*delay* [$load getName]]} {
+                continue
+            }
+            set point [path_midpoint $net $iterm]
+            if {![llength $point] || [lindex $point 2] < $clock_min_move} {
+                continue
+            }
+            lassign $point x y length
+            lassign [$load getLocation] old_x old_y
+            set width [[$load getMaster] getWidth]
+            set held [$load isDoNotTouch]
+            $load setDoNotTouch 0
+            $load setLocation [expr {$x - $width / 2}] $y
+            $load setDoNotTouch $held
+            eco_report [format "%s, %s moved from %.1f %.1f to %.1f %.1f um, halfway along its routed path of %.0f um" \
+                $text [$load getName] [expr {$old_x / 1000.0}] [expr {$old_y / 1000.0}] [expr {$x / 1000.0}] \
+                [expr {$y / 1000.0}] $length]
+            incr moved
+        }
+        if {$moved} {
+            continue
+        }
+
         set loads 0
         foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
@@ -475,7 +652,7 @@ proc repair_clock_misses {label misses} {
             }
         }
         if {$loads < 2} {
-            eco_report "$text, not repaired: a clkbuf_16 drives its one load"
+            eco_report "$text, not repaired: a clkbuf_16 drives its one load, which is no delay cell"
             continue
         }
 
@@ -490,7 +667,12 @@ proc repair_clock_misses {label misses} {
             if {[$far isDoNotTouch]} {
                 lappend ::held $far
             }
-            set moved [expr {[llength [$far getITerms]] - 1}]
+            set moved 0
+            foreach iterm [$far getITerms] {
+                if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+                    incr moved
+                }
+            }
             eco_report [format "%s, split in parallel by %s (clkbuf_16) beside %s, %d of %d loads to it" \
                 $text [$buffer getName] [$inst getName] $moved $loads]
             lappend splits [list $net $far $buffer [dict get $miss limit]]
