@@ -634,6 +634,7 @@ proc repair_clock_misses {label misses} {
             set width [[$load getMaster] getWidth]
             set held [$load isDoNotTouch]
             $load setDoNotTouch 0
+            $load setPlacementStatus PLACED
             $load setLocation [expr {$x - $width / 2}] $y
             $load setDoNotTouch $held
             eco_report [format "%s, %s moved from %.1f %.1f to %.1f %.1f um, halfway along its routed path of %.0f um" \
