@@ -641,6 +641,17 @@ proc repair_clock_misses {label misses} {
                 $text [$load getName] [expr {$old_x / 1000.0}] [expr {$old_y / 1000.0}] [expr {$x / 1000.0}] \
                 [expr {$y / 1000.0}] $length]
             incr moved
+
+            # The moved cell's new run to the rest of its chain makes the
+            # leaf no earlier, so the leaf loses the delay cell next to it
+            if {[regexp {^(.*_leaf_\d+)_} [$load getName] -> leaf_name]} {
+                set leaf [$block findInst $leaf_name]
+                set last [expr {$leaf eq "NULL" ? "NULL" : [leaf_delay $leaf]}]
+                if {$last ne "NULL" && $last ne $load} {
+                    eco_report [format "%s, %s taken out ahead of %s" $text [$last getName] $leaf_name]
+                    remove_leaf_delay $leaf $last
+                }
+            }
         }
         if {$moved} {
             continue
