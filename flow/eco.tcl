@@ -616,13 +616,31 @@ proc repair_clock_misses {label misses} {
             continue
         }
 
-        # A balancing delay cell at the far end of the net moves halfway
-        # along its routed path, where it drives the rest of the way to its
-        # leaf, so that the run is cut in two without a stage added
+        # A balancing delay cell at the far end of the net whose input
+        # misses the limit moves halfway along its routed path, where it
+        # drives the rest of the way to its leaf, so that the run is cut in
+        # two without a stage added. The diodes nearest to it go with it,
+        # since a diode left behind keeps the net's run out to the old place.
+        set diodes {}
+        set others {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] - x y
+                if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+                    lappend diodes [list $x $y [$iterm getInst]]
+                } else {
+                    lappend others [list $x $y [$iterm getInst]]
+                }
+            }
+        }
         set moved 0
         foreach iterm [$net getITerms] {
             set load [$iterm getInst]
             if {![$iterm isInputSignal] || ![string match *_leaf_*delay* [$load getName]]} {
+                continue
+            }
+            set pin [sta::find_pin "[$load getName]/[[$iterm getMTerm] getName]"]
+            if {[get_property $pin slew_max] <= [dict get $miss limit]} {
                 continue
             }
             set point [path_midpoint $net $iterm]
@@ -641,6 +659,27 @@ proc repair_clock_misses {label misses} {
                 $text [$load getName] [expr {$old_x / 1000.0}] [expr {$old_y / 1000.0}] [expr {$x / 1000.0}] \
                 [expr {$y / 1000.0}] $length]
             incr moved
+            set taken 0
+            foreach diode $diodes {
+                lassign $diode diode_x diode_y cell
+                set nearest {}
+                set best inf
+                foreach other $others {
+                    set distance [expr {abs([lindex $other 0] - $diode_x) + abs([lindex $other 1] - $diode_y)}]
+                    if {$distance < $best} {
+                        set best $distance
+                        set nearest [lindex $other 2]
+                    }
+                }
+                if {$nearest eq $load} {
+                    $cell setPlacementStatus PLACED
+                    $cell setLocation [expr {$x + $width / 2}] $y
+                    incr taken
+                }
+            }
+            if {$taken} {
+                eco_report [format "%s, %d diodes moved with %s" $text $taken [$load getName]]
+            }
 
             # The moved cell's new run to the rest of its chain makes the
             # leaf no earlier, so the leaf loses the delay cell next to it
