@@ -786,3 +786,61 @@ S2   low      With short last bursts of eight ports at DEPTH   The plan's row al
               row, and 214 of 23,584 loops took exactly the    SATISFIED_LEVEL of 24. The reset value of 20   35 entries after the level)
               23 cycles of section 2.6, with no margin         leaves 4
 ==== ======== ================================================ ============================================== ===================================
+
+15. Review of the clock tree balancing and clock repair
+=======================================================
+
+The balancing of the tree and global-route stages now puts a clkbuf_16 in
+front of the root net and holds a fixed ceiling, the global-route stage ends
+with a final balancing of core_clk (plan, section 3.2), and the ECO's clock
+repair splits a slow net in parallel and fails the stage when the tree at ss
+comes out later or wider (plan, section 6.4). The change was read against
+the flow scripts and worked through by hand, with the clustering procedures
+run in tclsh on the leaf positions of R11's route and the arrivals of R11's
+tree at three stages. No stage was run for the review. The findings are
+given in the following table.
+
+==== ======== ================================================ ============================================== ===================================
+ID   Severity Failing case                                     Fix                                            Covered by
+==== ======== ================================================ ============================================== ===================================
+B1   high     A clock net that an ECO round holds out of the   The parts' nets take the held mark after their trial H7 split a held root net
+              repair (its global route misses a pin) and that  loads and driver are joined                    (cg_stats_root_5_clk) of R11's
+              still misses its slew limit: parallel_split                                                     global-route database, and the
+              marked the new part's net dont_touch before                                                     part's net came out held
+              joining its loads, and odb refuses that join
+              (ODB-0373), so the round would stop with a half-
+              made buffer
+B2   medium   Diodes stayed on the driver's net, so a diode    Each diode goes with the load nearest to it    trial H7: cg_stats_root_25's part
+              beside a moved load kept the driver's net                                                       took 43 of its diodes, and
+              running out to that load                                                                        cg_fifo_root_9's parts one each
+B3   medium   Where every load of a net lies far from its      Not changed. The stage's check holds the tree  trial F2 (3.766 to 3.751 ns on
+              driver (cg_stats_root_6_clk, 1,557 um routed),   at ss, so a split that gains nothing cannot    R11's route); listed as open
+              each part's net still carries the long run, and  make it later unseen
+              three parts of cg_fifo_root_9 add 0.022 pF to
+              their fanout net
+B4   low      A slew miss on a net that a clock gate or a      Not changed, since a buffer in series there    sign-off's electrical check fails
+              buf_16 drives is reported and left, where the    adds a stage ahead of every sink of the gate;  on such a miss; no route of R11 or
+              split in series repaired it                      listed as open                                 R12 had one
+B5   low      Delay cells added in the twelfth round of        The loop takes back the twelfth round's steps  not reached: no balancing of H6,
+              balance_leaves were never held against the       past the ceiling before it ends                H7 or R12 went past eight rounds
+              ceiling
+B6   high     Found in run R12's ECO: a slow root part with    A balancing delay cell more than 200 um along  run R12's ECO, round 1
+              one load (ungated_root_8_part_2_clk, 0.895 ns at the route moves halfway along its routed path
+              ungated_leaf_20_delay1, 1.4 mm routed) cannot be (commits 36089ca and 9ee125c, which makes it
+              split in parallel, and the split of another one  PLACED first)
+              put a load on the fanout net above the latest
+              sink (ungated_leaf_20, 3.642 ns); the stage
+              stopped in its first round
+B7   high     Found in run R12's ECO: moved halfway, the delay The leaf also loses the delay cell next to it  run R12's ECO, round 1
+              cells of ungated_leaf_15, 16 and 20 left their   (commit 58bfee0)
+              leaves no earlier (latest sink 3.642 to 3.649
+              ns, spread 0.567 to 0.574 ns on the round's
+              estimate), and the check failed the stage as it
+              must
+B8   medium   Found in run R12's ECO: the diodes beside the    A delay cell moves only where its own input    run R12's ECO
+              old places of the moved delay cells stayed on    misses the limit, and the diodes whose nearest
+              the net, which kept its run out there (0.765 ns  load it is go with it (commit 36cd1ec)
+              at ANTENNA_8/DIODE on the round's estimate), and
+              the next round would have moved the cells again
+              and taken another delay cell from their leaves
+==== ======== ================================================ ============================================== ===================================

@@ -227,19 +227,19 @@ core_clk insertion over all core_clk flops and SRAM clock pins was 3.788 ns
 with 0.655 ns of skew at ss, 2.119 and 0.361 ns at tt and 1.380 and 0.210 ns
 at ff (run R2, sign-off parasitics).
 
-The mean arrivals of the closing run R11 are given in the following table.
+The mean arrivals of the closing run R12 are given in the following table.
 They are written into the header of each standalone SDC of that run.
 
 =========== ============ ============ ============
 Clock       ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 =========== ============ ============ ============
-core_clk    3.175 ns     1.780 ns     1.180 ns
-spi_rx_clk  1.824 ns     1.031 ns     0.693 ns
-line_clk    1.597 ns     0.917 ns     0.622 ns
-mgmt_clk    1.235 ns     0.701 ns     0.473 ns
+core_clk    3.158 ns     1.772 ns     1.177 ns
+spi_rx_clk  1.845 ns     1.048 ns     0.708 ns
+line_clk    1.635 ns     0.942 ns     0.637 ns
+mgmt_clk    1.242 ns     0.705 ns     0.476 ns
 =========== ============ ============ ============
 
-The insertion and skew of each clock in R11, and the gate clock pins, are
+The insertion and skew of each clock in R12, and the gate clock pins, are
 given in the design plan, section 3.2.
 
 6. Resets
@@ -440,41 +440,41 @@ VSS as pg_pin groups. The wrapper keeps the false paths that name only ports
 and clocks. scan_out is therefore compared in the functional mode, and only
 the setup of the resets stays timed in the flat netlist alone.
 
-The views of the closing run R11 were built and read back by the same
-scripts (runs/r11_views_readback.txt). The spread of the model slack less
-the flat netlist slack in R11 is given in the following table, in ns
-(runs/r11_model_vs_flat.txt).
+The views of the closing run R12 were built and read back by the same
+scripts (runs/r12_views_readback.txt). The spread of the model slack less
+the flat netlist slack in R12 is given in the following table, in ns
+(runs/r12_model_vs_flat.txt).
 
 =================== ================ ================ ================ ================
 Mode and corner     Output setup     Output hold      Input setup      Input hold
 =================== ================ ================ ================ ================
-func, ss_100C_1v60  -0.014 to 0.113  -0.103 to 0.025  -0.056 to 0.337  0.121 to 0.301
-func, tt_025C_1v80  -0.022 to 0.047  -0.044 to 0.020  -0.020 to 0.188  0.067 to 0.156
-func, ff_n40C_1v95  -0.013 to 0.019  -0.018 to 0.017  -0.003 to 0.125  0.044 to 0.098
-shift, ss_100C_1v60 -0.026 to 0.114  -0.103 to 0.025  -0.056 to 0.337  0.121 to 0.301
-shift, tt_025C_1v80 -0.022 to 0.048  -0.044 to 0.020  -0.020 to 0.188  0.067 to 0.160
-shift, ff_n40C_1v95 -0.017 to 0.019  -0.018 to 0.017  -0.003 to 0.125  0.044 to 0.106
+func, ss_100C_1v60  -0.015 to 0.110  -0.104 to 0.026  -0.054 to 0.340  0.123 to 0.304
+func, tt_025C_1v80  -0.022 to 0.046  -0.043 to 0.020  -0.018 to 0.189  0.069 to 0.162
+func, ff_n40C_1v95  -0.013 to 0.019  -0.018 to 0.017  -0.002 to 0.126  0.045 to 0.099
+shift, ss_100C_1v60 -0.026 to 0.114  -0.104 to 0.026  -0.054 to 0.340  0.123 to 0.304
+shift, tt_025C_1v80 -0.022 to 0.048  -0.043 to 0.020  -0.018 to 0.189  0.069 to 0.162
+shift, ff_n40C_1v95 -0.016 to 0.020  -0.018 to 0.017  -0.002 to 0.126  0.045 to 0.105
 =================== ================ ================ ================ ================
 
 The largest difference is on egr_ready input setup, where the model is
-0.337 ns optimistic at ss. The margin given above therefore stands. The
-worst slack of each port group in R11, in the functional mode at ss, is
+0.340 ns optimistic at ss. The margin given above therefore stands. The
+worst slack of each port group in R12, in the functional mode at ss, is
 given in the following table, in ns.
 
 ============== ====== ============ ============= =========== ============
 Group          Dir    Setup, flat  Setup, model  Hold, flat  Hold, model
 ============== ====== ============ ============= =========== ============
-phy_dat        in     10.422       10.386        2.075       2.299
-phy_ctl        in     10.465       10.410        2.076       2.300
-egr_ready      in     1.041        1.378         1.176       1.398
-egr_valid      out    4.711        4.698         1.538       1.561
-egr_data       out    5.416        5.404         0.556       0.579
-reg_wdata      in     21.106       21.091        0.489       0.645
-reg_rdata      out    20.928       21.001        0.942       0.886
-pt_in          in     10.307       10.411        0.731       0.853
-pt_out         out    9.743        9.742         1.543       1.557
-scan_in        in     -            -             1.006       1.188
-scan_out       out    -            -             1.036       0.981
+phy_dat        in     10.446       10.410        2.058       2.284
+phy_ctl        in     10.499       10.445        2.060       2.287
+egr_ready      in     1.070        1.410         1.134       1.356
+egr_valid      out    4.915        4.902         1.368       1.391
+egr_data       out    5.355        5.342         0.598       0.621
+reg_wdata      in     21.107       21.092        0.491       0.647
+reg_rdata      out    20.934       21.008        0.951       0.896
+pt_in          in     10.293       10.397        0.716       0.841
+pt_out         out    9.635        9.634         1.527       1.541
+scan_in        in     -            -             1.018       1.200
+scan_out       out    -            -             1.040       0.985
 ============== ====== ============ ============= =========== ============
 
 9. Basis and limits
@@ -490,8 +490,8 @@ section 10 that end at SRAM pins.
 
 The reset pins are asynchronous, but OpenSTA's write_timing_model turns
 their 13.333 ns bound into setup arcs. In the functional model at ss,
-core_rst_n has setup arcs of -3.109 ns to core_clk and -0.516 ns to
-spi_rx_clk and no hold arc. A parent that treats the resets as asynchronous
+core_rst_n has setup arcs of -2.985 ns to core_clk and -0.608 and -0.509 ns
+to spi_rx_clk and no hold arc (run R12). A parent that treats the resets as asynchronous
 sets a false path on them in its constraints and bounds their delay itself.
 
 10. Open items
@@ -499,7 +499,7 @@ sets a false path on them in its constraints and bounds their delay itself.
 
 The sign-off results and review rows that are still open and that bear on
 integration are given in the following table. Each is stated as found in
-the closing run R11.
+the closing run R12.
 
 ========= ======================================================================================
 Item      Effect on integration
@@ -509,9 +509,9 @@ L3        A stuck-at fault on the functional input of a reset bypass mux holds i
           reset pattern with test_mode at 0, or the faults are counted as untestable.
 L2        test_mode must fall only while every reset is asserted, and each reset must stay
           asserted for its minimum length afterwards. The rule is stated but not simulated.
-Clocks    core_clk insertion is 3.928 ns and its skew 0.800 ns at ss against the 3.5 and 0.6 ns
-          targets. spi_rx_clk and line_clk meet their targets. A parent balancing its own clock to
-          the block uses the mean arrivals of section 5.2.
-Models    The Liberty models are up to 0.337 ns optimistic on egr_ready input setup at ss
+Clocks    core_clk insertion is 3.537 ns at ss against the 3.5 ns target, and its skew 0.496
+          ns meets the 0.6 ns target. spi_rx_clk and line_clk meet their targets. A parent
+          balancing its own clock to the block uses the mean arrivals of section 5.2.
+Models    The Liberty models are up to 0.340 ns optimistic on egr_ready input setup at ss
           (section 8.3), so a parent keeps that margin or times the block flat.
 ========= ======================================================================================

@@ -233,16 +233,29 @@ gate shift it onto the root nets. Both made the latest sink later (runs X1
 to X8).
 
 A leaf whose sinks are clocked more than 0.45 ns before the latest sink of
-its clock is then slowed by a clkbuf_2 ahead of it. One more is added in
-each round while the leaf stays early. Each group then ends within the skew
-target without delaying the latest sink. core_clk and spi_rx_clk are both
-balanced in this way, each against its latest sink. After global routing the
-leaves are balanced again in the same way with global-route parasitics, to
-0.25 ns, ahead of the repair of that stage. In run R4 the skew grew from the
-0.35 ns of that balancing to 0.487 ns at the end of the stage and to 0.622 ns
-extracted, and the tighter figure leaves room for that growth. On R4's tree
-it cost 625 more delay cells, no hold buffer and 0.049 ns of setup at ss
-(run B1).
+its clock is then slowed by a delay cell ahead of it, one more in each round
+while the leaf stays early. The first delay cell, which takes the leaf's
+place on the root net, is a clkbuf_16 (about 0.3 ns at ss), so that the root
+net still ends on the leaf's input and gate area, and the ones behind it are
+clkbuf_2 (about 0.2 ns). The latest arrival of the first round is the
+ceiling of every later round, and a step that takes a leaf past it is taken
+back, so the balancing never delays the latest sink. core_clk and
+spi_rx_clk are both balanced in this way, each against its latest sink.
+After global routing the leaves are balanced again in the same way with
+global-route parasitics, to 0.25 ns, ahead of the repair of that stage. In
+run R4 the skew grew from the 0.35 ns of that balancing to 0.487 ns at the
+end of the stage and to 0.622 ns extracted, and the tighter figure leaves
+room for that growth. On R4's tree it cost 625 more delay cells, no hold
+buffer and 0.049 ns of setup at ss (run B1).
+
+The repair and the antenna diodes of the global-route stage move the
+arrivals again, so the stage ends with a final balancing on its own
+parasitics. A
+core_clk root whose loads see more than 0.5 ns of slew is split in
+parallel, with a clkbuf_16 beside it, driven from the same input, for each
+part of its loads farther from it. A leaf that a delay cell makes later
+than every leaf without one loses delay cells, and the early leaves are
+balanced to 0.3 ns.
 
 The leaves keep their clkbuf_16, because sign-off holds all clock sink pins
 to 150 ps of slew at tt_025C_1v80. A clkbuf_16 reaches that slew at about
@@ -279,8 +292,10 @@ route stage's antenna repair then placed 890 diodes, mostly on tree nets,
 and routed those nets again low (run U4). Before the ECO the core_clk
 insertion at ss was 3.779 ns and the spread of its latest arrivals 0.626
 ns, against 3.697 and 0.564 ns in R6 (run U6), so that route was
-withdrawn. The tree nets take many diodes because the balancing's clkbuf_2
-delay cell, with a gate of 0.213 um2, stands at the end of a long root run.
+withdrawn. The tree nets took many diodes because the balancing's clkbuf_2
+delay cell, with a gate of 0.213 um2, stood at the end of a long root run,
+where the leaf's clkbuf_16 has 0.852 um2. A clkbuf_16 now faces the root
+net.
 Slew misses that the tree leaves are repaired in the ECO (section 6.4).
 
 A fifth attempt at the tree let each gate drive only a few clkbuf_16 beside
@@ -316,45 +331,44 @@ and cg_stats 4, 29 and 114. The ungated groups have 5, 37 and 95, and
 spi_rx_clk has 8, 64 and 234.
 
 Timed on the extracted parasitics of the sign-off run of the closing run
-R11, which builds this tree with the balancing to 0.25 ns, the gate clock
-pins are at the latencies given in the following table, in ns after the
-core_clk port.
+R12, the gate clock pins are at the latencies given in the following table,
+in ns after the core_clk port.
 
 =========== =============== =============== =============== ===================
 Gate        ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95    Enable setup at ss
 =========== =============== =============== =============== ===================
-cg_pack     1.111           0.652           0.441           4.170
-cg_fifo     1.059           0.619           0.416           5.001
-cg_egress   1.022           0.591           0.398           2.726
-cg_lookup   1.110           0.647           0.439           5.611
-cg_stats    1.075           0.627           0.423           1.776
+cg_pack     1.106           0.644           0.436           4.024
+cg_fifo     1.048           0.609           0.409           4.977
+cg_egress   1.024           0.590           0.398           2.738
+cg_lookup   1.109           0.642           0.435           5.461
+cg_stats    1.065           0.616           0.416           1.571
 =========== =============== =============== =============== ===================
 
 The insertion and skew of each clock over its flops and SRAM clock pins in
-run R11 are given in the following table, in ns. 96.8% of core_clk flops
+run R12 are given in the following table, in ns. 96.8% of core_clk flops
 (10,428 of 10,769) are behind a gate.
 
 =========== =============== =============== ===============
 Clock       ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
 =========== =============== =============== ===============
-core_clk    3.928, 0.800    2.221, 0.479    1.462, 0.303
-spi_rx_clk  2.026, 0.335    1.159, 0.197    0.779, 0.132
-line_clk    1.716, 0.074    0.985, 0.045    0.668, 0.032
+core_clk    3.537, 0.496    1.992, 0.277    1.313, 0.170
+spi_rx_clk  2.081, 0.394    1.186, 0.230    0.799, 0.156
+line_clk    1.776, 0.128    1.023, 0.073    0.691, 0.050
 =========== =============== =============== ===============
 
-core_clk misses its insertion target at ss by 0.428 ns and its skew target
-by 0.200 ns (run R10: 3.680 ns with 0.551 ns of skew). Before the ECO the
-tree read 3.766 ns with a spread of 0.638 ns, and the ECO's clock splits
-(section 6.4) made the loads of two root nets the latest sinks. A rule
-of double spacing on the nets above the leaves or above the roots, to cut
-their coupling, overflowed global routing and was dropped (runs N1 and N2).
+core_clk misses its insertion target at ss by 0.037 ns and meets its skew
+target. The route of R12, extracted before the ECO, read 3.642 ns with a
+spread of 0.567 ns, and at the end of the global-route stage the estimate
+read 3.505 and 0.287 ns. A rule of double spacing on the nets above the
+leaves or above the roots, to cut their coupling, overflowed global
+routing and was dropped (runs N1 and N2).
 
 The pins of the clock tree stay within 0.75 ns of slew at every corner in
-R11, 0.743 ns at worst at ss, and the gates' SCE pins within 0.053 ns. Two
-root nets, cg_stats_root_6_clk and cg_fifo_root_9_clk, are each driven
-about 1,600 um from their far loads, and the extraction of the route read
-them at 0.802 and 0.777 ns. The ECO split both nets with a clkbuf_16
-(section 6.4).
+R12, 0.666 ns at worst at ss. The slowest nets of the tree are ungated root
+parts at the centre whose leaves lie west of the SRAMs, 1.4 to 1.6 mm along
+their routes and much of it on met1. The ECO moved the delay cells at the
+far end of three such nets and of one cg_stats root part halfway along
+them (section 6.4).
 
 4. Crossings
 ============
@@ -560,18 +574,25 @@ again (up to three passes). Only new and resized cells move.
 
 Ahead of the data repair, each round repairs the slew and capacitance
 misses of clock nets, which the resizer leaves alone. A clkbuf driver takes
-the next size up, and otherwise a clkbuf_16 goes halfway along the routed
-path to the farthest load and drives the loads beyond it. On R6's route the
-two ungated root nets over the limit were split so, their 11 pins met the
-limit, and core_clk insertion and skew at ss stayed at 3.695 and 0.562 ns
-(run E6). On R10's route the same two nets were split, and core_clk went
-from 3.767 to 3.680 ns with its spread from 0.637 to 0.551 ns. A clkbuf_8 there would have left 0.45 ns on the far half and
-made the insertion 0.12 ns later, on an estimate with the resistance of met1.
-On R11's route the split nets were cg_stats_root_6_clk, all four of whose
-loads lay beyond the split point, and cg_fifo_root_9_clk. Their loads were
-not the latest, so the splits added a stage to them, and core_clk went from
-3.766 to 3.928 ns with its spread from 0.638 to 0.800 ns. The repair warns
-when the tree comes out later, and keeps the split.
+the next size up. Where the driver is a clkbuf_16, each balancing delay
+cell among its loads whose input misses the limit and that lies more than
+200 um along the route moves to the vertex halfway along its routed path
+outside the macros, with the diodes nearest to it. There it drives the rest
+of the way to its leaf, and that leaf loses the delay cell next to it
+(about 0.2 ns), since the new run leaves it no earlier. A net
+without such loads is split
+in parallel as at the end of the global-route stage (section 3.2). Neither
+adds a stage ahead of the loads, and the move adds no load to the net
+above, where each new buffer of a split adds one. A net that
+a clock gate, a buf_16 or a port drives is reported and left, and sign-off
+then fails on it. Every round holds the latest core_clk sink arrival at ss
+and the spread of the latest arrivals against their figures before the
+round, after the clock repair and again when it saves its checkpoint, and a
+round that makes either later or wider, to the picosecond, fails the stage.
+
+A buffer in series would add a stage ahead of the loads that it drives and
+make them later. Where every load of a net lies far from its driver, each
+part's net still carries the long run, and the split gains little.
 
 The changed nets lose their wires and are routed in a new OpenROAD process,
 since a second detailed route in one session starts from the markers of the

@@ -134,19 +134,16 @@ proc remove_leaf_delay {leaf delay} {
 # ahead of the leaf, one more each round while they stay early. The leaves
 # keep their clkbuf_16, because leaves sized down to clkbuf_8 broke
 # sign-off's 150 ps sink slew at tt (run T1). The delay cell that takes the
-# leaf's place on the root net is a clkbuf_16, with the leaf's own input and
-# gate area, about 0.3 ns at ss, and the ones behind it are clkbuf_2, about
-# 0.2 ns. With a clkbuf_2 there, whose gate area is a quarter of the leaf's,
-# the long root nets of run R11 took 1,037 diodes on 250 nets in the antenna
-# repair of the global-route stage, up to 134 on one net, whose load made
-# its leaves the latest of the tree.
+# leaf's place on the root net is a clkbuf_16 (about 0.3 ns at ss), so that
+# the root net still ends on the leaf's input and gate area. A clkbuf_2
+# there, with a quarter of the gate, drew up to 134 antenna diodes onto a
+# long root net. The ones behind it are clkbuf_2 (about 0.2 ns).
 #
 # The latest arrival of each clock in the first round is the ceiling of
-# every later round, so nothing is made later than the trees put it. A step
-# can be longer than the skew target, and a leaf that the last round's delay
-# cell took past the ceiling loses that cell again and is left early.
-# Leaves named in skip are left as they are. Returns the delay cells that
-# it added.
+# every later round. A step can be longer than the skew target, and a leaf
+# that the last round's delay cell took past the ceiling loses that cell
+# again and is left early. Leaves named in skip are left as they are.
+# Returns the delay cells that it added.
 proc balance_leaves {skew_target suffix estimate {skip {}}} {
     set block [ord::get_db_block]
     set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
@@ -337,10 +334,9 @@ proc parallel_split {inst name} {
 }
 
 # Core_clk root buffers whose loads see more than slew_limit at ss are split
-# in parallel. In run R11 the latest core_clk sinks at ss hung on root nets
-# of 0.39 to 0.50 pF once routed, whose far loads saw 0.60 to 0.80 ns of
-# slew and whose leaves took 0.52 to 0.60 ns against about 0.3 ns
-# elsewhere. Returns the buffers that it added.
+# in parallel. A leaf behind 0.75 ns of slew takes about 0.5 ns at ss,
+# against 0.3 ns behind a sharp edge, so slow root nets hold the latest
+# sinks of the tree. Returns the buffers that it added.
 proc split_slow_roots {slew_limit} {
     set block [ord::get_db_block]
     set added {}
@@ -384,10 +380,9 @@ proc leaf_delay {leaf} {
 }
 
 # Core_clk leaves that a balancing delay cell makes later than every leaf
-# without one lose the delay cell next to them. Arrivals that moved after
-# the balancing, by the repair and the diodes of the stage, made such leaves
-# the latest of run R11 at global route (cg_stats_leaf_23 at 3.843 ns, 0.29
-# ns after the balancing). Returns the leaves that lost a delay cell.
+# without one lose the delay cell next to them. The repair and the diodes
+# that come after a balancing can make such a leaf the latest of the tree.
+# Returns the leaves that lost a delay cell.
 proc trim_late_leaves {} {
     set block [ord::get_db_block]
     lassign [sink_arrivals] groups leaves leaf_clocks

@@ -580,13 +580,14 @@ set clock_min_move 200.0
 
 # A clock net that misses its slew or capacitance limit gets a larger
 # driver of the clkbuf family. Where the driver is already a clkbuf_16, the
-# balancing delay cells among its loads that lie more than clock_min_move
-# along the route move halfway along it, and a net without such loads gets
-# clkbuf_16s beside its driver, driven from the same input, that take the
-# parts of the loads farther from it. Neither adds a stage ahead of the
-# loads, where a buffer in series would make them later. Returns each split
-# as its near net, far net and buffer. Every net that it leaves is named in
-# the report with the reason.
+# balancing delay cells among its loads whose input misses the limit and
+# that lie more than clock_min_move along the route move halfway along it,
+# and their leaves lose the delay cell next to them. A net without such
+# loads gets clkbuf_16s beside its driver, driven from the same input, that
+# take the parts of the loads farther from it. Neither adds a stage ahead of
+# the loads, where a buffer in series would make them later. Returns each
+# split as its near net, far net and buffer. Every net that it leaves is
+# named in the report with the reason.
 proc repair_clock_misses {label misses} {
     global clock_sizes clock_min_move round
     set block [ord::get_db_block]

@@ -203,14 +203,11 @@ if {[ant::antenna_violation_count] > 0} {
 # Final balancing of core_clk
 # ----------------------------------------------------------------------------
 
-# The repair and the diodes after the first balancing moved the arrivals:
-# in run R11 the core_clk spread at ss was 0.552 ns at the end of this stage
-# against the 0.25 ns balanced, and 0.638 ns once routed and extracted, with
-# the latest sinks behind slow root nets and behind delay cells that the
-# diodes had made late. On the stage's final parasitics, root nets whose
-# loads see more than 0.5 ns of slew are split in parallel, leaves that a
-# delay cell makes later than every leaf without one lose delay cells, in
-# up to three rounds, and the early leaves are balanced to 0.3 ns again.
+# The repair and the diodes after the first balancing move the arrivals,
+# so the stage balances core_clk again on its final parasitics. Root nets
+# whose loads see more than 0.5 ns of slew are split in parallel, leaves
+# that a delay cell makes later than every leaf without one lose delay
+# cells, in up to three rounds, and the early leaves are balanced to 0.3 ns.
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 lassign [sink_arrivals] groups

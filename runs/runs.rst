@@ -78,6 +78,16 @@ R9    6aa8962   route, iter 0 +0.257 ns    0.000 ns     +0.053 ns   0          5
 K1    d6254b7   global route  +0.257 ns    0.000 ns     +0.053 ns   0          (none)  -            -            R9, R10 record
 R10   d6254b7   sign-off      +0.082 ns    0.000 ns     +0.051 ns   0          0       1,048,164    -            R9, R10 record
 R11   55c0ada   sign-off      +0.106 ns    0.000 ns     +0.044 ns   0          0       1,050,803    -            R11 record
+H1    (none)    clock tree    (not timed)  (not timed)  (not timed) (no route) (none)  -            -            R12 record
+H2    (none)    clock tree    (not timed)  (not timed)  (not timed) (no route) (none)  -            -            R12 record
+H3    (none)    global route  (not timed)  (not timed)  (not timed) (not read) (none)  -            -            R12 record
+H4    (none)    global route  (stopped)    (stopped)    (stopped)   (stopped)  (none)  -            -            R12 record
+H5    (none)    clock tree    (not timed)  (not timed)  (not timed) (no route) (none)  -            -            R12 record
+H6    (none)    global route  +0.158 ns    0.000 ns     +0.024 ns   0          (none)  -            -            R12 record
+H7    17fde55   global route  (not timed)  (not timed)  (not timed) -          (none)  -            -            R12 record
+F1    500f261   ECO, round 1  -0.207 ns    (stopped)    +0.075 ns   -          -       -            -            R12 record
+F2    (none)    ECO, round 1  +0.106 ns    0.000 ns     +0.052 ns   -          -       -            -            R12 record
+R12   36cd1ec   sign-off      +0.057 ns    0.000 ns     +0.052 ns   0          0       1,069,015    -            R12 record
 ===== ========= ============= ============ ============ =========== ========== ======= ============ ============ ========================
 
 The cell area counts standard cells without taps and fill, and the design
@@ -193,3 +203,11 @@ reset SATISFIED_LEVEL to 20, the closing run of release 1.2. Its figures
 are those of the sign-off from the working checkout at 82c47e5 on R11's
 layout, recorded in runs/signoff.csv; its hold figure is at ff and its cell
 area comes from make cell-area.
+H1 to H7 ran on copies of R11's databases, H6 the tree and global-route
+stages from R11's placement; H6's figures are its stage report's after the
+antennas (hold at ff). F1 and F2 are one ECO round each on R11's route:
+F1's figures are those of its first extraction, and F2's those of its save
+point, on the round's estimate. R12 is ``make signoff`` from a clean clone
+of 17fde55, the closing run of release 1.3, whose ECO and sign-off ran at
+36cd1ec in the same clone, recorded in runs/signoff.csv; its hold figure is
+at ff and its cell area comes from make cell-area.
