@@ -104,12 +104,14 @@ package spi4rx_model_pkg;
   localparam logic [1:0] STAT_SATISFIED = 2'b10;
   localparam logic [1:0] STAT_NO_SYNC   = 2'b11;
 
-  function automatic logic [1:0] status_code(int fill, logic [31:0] levels);
+  // A port shows satisfied only while it is eligible: two entries or more,
+  // or an entry that ends a packet.
+  function automatic logic [1:0] status_code(int fill, bit whole, logic [31:0] levels);
     int hungry;
     int satisfied;
     hungry    = int'(levels[6:0]);
     satisfied = int'(levels[14:8]);
-    if (fill >= satisfied) return STAT_SATISFIED;
+    if (fill >= satisfied && (fill >= 2 || whole)) return STAT_SATISFIED;
     if (fill >= hungry)    return STAT_HUNGRY;
     return STAT_STARVING;
   endfunction

@@ -205,11 +205,13 @@ module spi4rx_portfifo
 
     assign head_eop[p] = head[p].eop || head[p].err;
 
-    // Status codes: 00 starving, 01 hungry, 10 satisfied
+    // Status codes: 00 starving, 01 hungry, 10 satisfied. A port shows
+    // satisfied only while it is eligible, so that a sender that waits for
+    // its FIFO to drain is never left waiting for an entry that cannot leave.
     always_ff @(posedge clk_free or negedge rst_n) begin
       if (!rst_n) begin
         stat_core[2*p +: 2] <= 2'b00;
-      end else if (fill[p] >= satisfied_level) begin
+      end else if (fill[p] >= satisfied_level && eligible[p]) begin
         stat_core[2*p +: 2] <= 2'b10;
       end else if (fill[p] >= hungry_level) begin
         stat_core[2*p +: 2] <= 2'b01;

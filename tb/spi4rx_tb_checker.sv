@@ -382,7 +382,10 @@
       high = board.fill(p);
       low  = (high > staged) ? high - staged : 0;
       code = value[2*p +: 2];
-      if (code < status_code(low, shadow.levels()) || code > status_code(high, shadow.levels()))
+      // A clean port holds only closed packets, so any entry in it makes
+      // the port eligible.
+      if (code < status_code(low, low > 0, shadow.levels()) ||
+          code > status_code(high, high > 0, shadow.levels()))
         fail($sformatf("port %0d stat_fifo %02b with %0d to %0d entries, LEVELS %08h", p, code,
                        low, high, shadow.levels()));
     end
