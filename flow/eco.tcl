@@ -784,6 +784,14 @@ set label [expr {$round > $max_rounds ? "final" : "round$round"}]
 set status [open $build/eco_${label}_status.txt w]
 extract $db_file $label
 set before [figures $label]
+
+# The tree on this extraction, which the stage holds against the
+# extraction before its first round
+set extracted [clock_figures]
+report_clock_figures $label extracted $extracted
+puts $status [format "%-20s %.3f" latest [dict get $extracted latest]]
+puts $status [format "%-20s %.3f" spread [dict get $extracted spread]]
+
 # The figures count slew and capacitance in func mode. A clock net that
 # misses in shift mode alone still keeps the round going.
 if {$round > $max_rounds || ([clean $before] && ![dict size [clock_misses]])} {

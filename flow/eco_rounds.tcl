@@ -220,6 +220,7 @@ if {![regexp -line {^drc_violations\s+(\d+)$} [exec cat $build/reports/6_2_route
 }
 set cells_total 0
 set nets_total 0
+set extractions {}
 set route_kinds {}
 for {set round 1} {$round <= $max_rounds + 1} {incr round} {
     set label [expr {$round > $max_rounds ? "final" : "round$round"}]
@@ -237,6 +238,7 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
         }
     }
     set repair [status $build/eco_${label}_status.txt]
+    lappend extractions [list $label [dict get $repair latest] [dict get $repair spread]]
     if {[dict get $repair clean] || $round > $max_rounds} {
         break
     }
@@ -282,6 +284,19 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
 
     set db_file $build/6_3_eco_$label.odb
     file copy -force $routed $db_file
+}
+
+# core_clk across the extractions of the stage
+source flow/eco_clock_check.tcl
+lassign [eco_clock_check $extractions] clock_lines clock_failures
+foreach line $clock_lines {
+    append_report $line
+}
+foreach failure $clock_failures {
+    append_report [format "%-16s FAIL %s" stage $failure]
+}
+if {[llength $clock_failures]} {
+    error "eco: the stage leaves the core_clk tree at ss worse than before its first round, see $report"
 }
 
 # The antenna count of the final database, which a route of this stage or
