@@ -31,7 +31,7 @@
       "+test=regs",
       "+test=reset_alone",
       "+test=reset_min +seed=3",
-      "+test=status_hold,status_sweep,status_random,workload +seed=2"
+      "+test=status_hold,status_sweep,status_random,status_low_levels,workload +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

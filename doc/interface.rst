@@ -261,8 +261,10 @@ most 24 spi_rx_clk cycles after the last word of the entry that brings F to
 SATISFIED_LEVEL is at the pins, and up to 39 more entries (42 at DEPTH 16) can
 then reach the port FIFO, also while egress sends nothing from the port. The
 promise therefore holds for a SATISFIED_LEVEL of 24 or less (21 or less at
-DEPTH 16). Each further cycle that a sender takes to stop adds up to 1.5
-entries, for which SATISFIED_LEVEL must be lowered.
+DEPTH 16), down to 0. Each further cycle that a sender takes to stop adds up
+to 1.5 entries, for which SATISFIED_LEVEL must be lowered. A port shows 10
+only while egress can send from it (section 3), so a sender that respects
+stat_fifo can always finish the packets that it has started.
 
 Shorter packets or shorter bursts can make more entries per group than the
 port FIFOs take. The crossing FIFO then fills, and all ports show satisfied
@@ -278,9 +280,10 @@ the following table, with F the number of entries in the FIFO of the port.
 ====== =========== ===============================================================
 Code   Name        Shown when
 ====== =========== ===============================================================
-00     starving    F < HUNGRY_LEVEL
-01     hungry      HUNGRY_LEVEL <= F < SATISFIED_LEVEL
-10     satisfied   F >= SATISFIED_LEVEL, and on every port while forced
+00     starving    F < HUNGRY_LEVEL, and not satisfied
+01     hungry      F >= HUNGRY_LEVEL, and not satisfied
+10     satisfied   F >= SATISFIED_LEVEL while the port is eligible (section 4.2),
+                   and on every port while forced
 11     no sync     on every port while the receiver is out of sync
 ====== =========== ===============================================================
 
@@ -503,8 +506,11 @@ reach the register within 16 spi_rx_clk cycles of their event. Receive events
 in the 16 spi_rx_clk cycles before a core or spi reset asserts, or during it,
 may be lost, or counted after a core reset ends.
 
-A level register change with SATISFIED_LEVEL below HUNGRY_LEVEL gives the
-status of the table in section 3, with satisfied taking precedence.
+LEVELS takes any value. A level register change with SATISFIED_LEVEL below
+HUNGRY_LEVEL gives the status of the table in section 3, with satisfied
+taking precedence. At a SATISFIED_LEVEL of 0 or 1, a port that holds one
+entry of an open packet is not eligible, so it shows 01 or 00 until the
+sender sends more of the packet.
 
 6.2 Access
 ----------

@@ -361,6 +361,18 @@
       end while (first < data.size());
       script_close(aborted ? EOPS_ABORT : (data.size() % 2 == 1) ? EOPS_ONE : EOPS_TWO);
     endfunction
+
+    // First burst scripted, the rest left to the generator
+    function void script_open(int port, input byte unsigned data[$], int first_bytes);
+      byte unsigned part[$];
+      for (int i = 0; i < first_bytes; i++) part.push_back(data[i]);
+      script_burst(port, 1'b1, part);
+      script_close(EOPS_NONE);
+      packet[port]    = data;
+      offset[port]    = first_bytes;
+      open[port]      = 1'b1;
+      abort_end[port] = 1'b0;
+    endfunction
   endclass
 
   // --------------------------------------------------------------------------

@@ -479,6 +479,7 @@
   initial forever begin @(start_test); if (current_test == "status_hold")    begin test_status_hold();    test_finished = 1'b1; end end
   initial forever begin @(start_test); if (current_test == "status_sweep")   begin test_status_sweep();   test_finished = 1'b1; end end
   initial forever begin @(start_test); if (current_test == "status_random")  begin test_status_random();  test_finished = 1'b1; end end
+  initial forever begin @(start_test); if (current_test == "status_low_levels") begin test_status_low_levels(); test_finished = 1'b1; end end
 
   task automatic run_test();
     string known[$];
@@ -486,7 +487,7 @@
     int    first;
     known = '{"workload", "lookup_rate", "packets", "errors", "xfifo_overflow", "fifo_overflow",
               "backpressure", "flows", "regs", "reset_alone", "reset_min", "status_hold",
-              "status_sweep", "status_random"};
+              "status_sweep", "status_random", "status_low_levels"};
 
     // Test list
     first = 0;

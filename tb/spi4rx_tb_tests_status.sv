@@ -148,3 +148,94 @@
     end
     drain();
   endtask
+
+  // --------------------------------------------------------------------------
+  // Satisfied level of 0 or 1
+  // --------------------------------------------------------------------------
+
+  localparam int CLOSE_BOUND = 2000;
+
+  // No packet starts from here on, and every open packet must close within
+  // CLOSE_BOUND spi_rx_clk cycles.
+  task automatic close_open_packets(string phase);
+    int waited;
+    sender.finishing = 1'b1;
+    sender.enable    = 1'b1;
+    waited = 0;
+    while (!sender.idle()) begin
+      wait_spi(1);
+      if (++waited > CLOSE_BOUND) begin
+        string stuck;
+        stuck = "";
+        for (int p = 0; p < 8; p++)
+          if (sender.open[p])
+            stuck = {stuck, $sformatf(" %0d (stat_fifo %02b, %0d entries)", p,
+                                      status_sample[2*p +: 2], board.fill(p))};
+        fail($sformatf("%s: packets open %0d spi_rx_clk cycles after the last start, on port%s",
+                       phase, CLOSE_BOUND, stuck));
+      end
+    end
+    sender.enable    = 1'b0;
+    sender.finishing = 1'b0;
+  endtask
+
+  // Egress drained, then the settled status checked at the current levels
+  task automatic settle_levels(string phase);
+    longint checks;
+    drain(4000);
+    checks = status_checks;
+    wait_spi(40);
+    if (status_checks == checks) fail($sformatf("%s: settled status never checked", phase));
+    expect_no_drops(phase);
+  endtask
+
+  // The first entry of an open packet cannot leave on its own, so port 0
+  // must not show satisfied with it alone.
+  task automatic single_entry_status();
+    byte unsigned data[$];
+    logic [1:0]   code;
+    string        phase;
+    phase = "LEVELS 00000101, port 0 with one entry of an open packet";
+    register_write(REG_LEVELS, 32'h0000_0101);
+    sender.defaults();
+    sender.port_mask   = 8'h01;
+    sender.burst_bytes = 16;
+    sender.random_bytes(64, data);
+    sender.script_open(0, data, 16);
+    wait_script();
+    wait_spi(60);
+    code = status_sample[1:0];
+    close_open_packets(phase);
+    if (code != STAT_HUNGRY)
+      fail($sformatf("%s: stat_fifo %02b, expected 01", phase, code));
+    settle_levels(phase);
+    register_write(REG_LEVELS, LEVELS_RESET);
+  endtask
+
+  // Levels written while packets are open on the ports being served
+  task automatic levels_with_open_packets(logic [31:0] levels);
+    string phase;
+    int    open_ports;
+    phase = $sformatf("LEVELS %08h written with packets open", levels);
+    sender.enable = 1'b1;
+    wait_spi(150);
+    open_ports = 0;
+    foreach (sender.open[p]) if (sender.open[p]) open_ports++;
+    if (open_ports < 2) fail($sformatf("%s: only %0d packets open", phase, open_ports));
+    register_write(REG_LEVELS, levels);
+    $display("spi4rx_tb: %s on %0d ports", phase, open_ports);
+    wait_spi(500);
+    close_open_packets(phase);
+    settle_levels(phase);
+  endtask
+
+  task automatic test_status_low_levels();
+    ready_mode = READY_HIGH;
+    single_entry_status();
+
+    // Six ports in turn, one 16-byte burst each
+    entry_rate_traffic(8'hDB, 20, 111, 1, 16);
+    levels_with_open_packets(32'h0000_0101);
+    levels_with_open_packets(32'h0000_0000);
+    levels_with_open_packets(LEVELS_RESET);
+  endtask
