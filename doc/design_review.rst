@@ -844,3 +844,44 @@ B8   medium   Found in run R12's ECO: the diodes beside the    A delay cell move
               the next round would have moved the cells again
               and taken another delay cell from their leaves
 ==== ======== ================================================ ============================================== ===================================
+
+16. Review of the satisfied status rule
+=======================================
+
+A port now shows code 10 only while it is eligible (interface
+specification, sections 2.6, 3 and 6.1), so that at a SATISFIED_LEVEL of 0
+or 1 a port that holds one entry of an open packet no longer stops a sender
+that respects stat_fifo. The change was read against the port FIFO,
+scheduler, packer and status crossing, and worked through in probe
+simulations of the RTL separate from the testbench: one port with the first
+entry of an open packet at LEVELS 0x0101 and 0x0000, with and without a
+residue in the packer, egress held on another port's open packet with 0 and
+1 entries on it, a lone whole-packet entry and a lone zero-byte bad ending,
+egr_ready held low in runs of up to 300 cycles, and LEVELS 0x0001, 0x0100,
+0x0105, 0x0002, 0x7F00 and 0x7F7F. No case left a started packet
+unfinished while egr_ready was high, and none lost data within the limits
+of section 2.6. The eligible flag and the fill are written by the same
+register block on the same clock, so the status flop never pairs flags of
+different fills. Gate-level simulation and DEPTH 16 were not run for the
+review. The findings are given in the following table.
+
+==== ======== ================================================ ============================================== ===================================
+ID   Severity Failing case                                     Fix                                            Covered by
+==== ======== ================================================ ============================================== ===================================
+E1   medium   A port FIFO that shows 10 from F >=              test=status_low_levels added to the last bench test=status_low_levels fails on
+              SATISFIED_LEVEL with F not zero keeps the hang   run                                            that port FIFO (port 0 shows 10
+              at one entry of an open packet, and passed all                                                  with one entry for 2,000 spi_rx_clk
+              12 bench runs as they stood, because the settled                                                cycles) and on the one before the
+              status check skips ports with an open packet and                                                change
+              no test ran traffic at SATISFIED_LEVEL 0 or 1
+E2   low      Section 2.6 gave the time to code 10 from the    Section 2.6 counts from that entry, or from    the review's probe at LEVELS
+              entry that brings F to SATISFIED_LEVEL. At       the entry that makes the port eligible if that 0x0101; test=status_low_levels
+              LEVELS 0x0101 a port that holds the first entry  comes later                                    requires 01 in that state
+              of an open packet has F at the level and shows
+              01 for as long as the packet stays open
+E3   low      The first text of the change said that a port    Section 2.6 says that a port shows 10 only     the review's probe with egr_ready
+              shows 10 only while egress can send from it.     while it is eligible, and that a sender can    low; no bench test checks the code
+              With egr_ready low, a port that holds one whole  always finish its packets while egr_ready is   with egr_ready low at these levels
+              packet, or a zero-byte bad ending alone, shows   high
+              10 while egress sends nothing
+==== ======== ================================================ ============================================== ===================================

@@ -258,12 +258,13 @@ edge at which it first samples 10 for a port, the groups that it presents hold
 no data word for that port until it samples 00 or 01 again. A burst that is
 cut short ends with a control word with EOPS 00. The port's code shows 10 at
 most 24 spi_rx_clk cycles after the last word of the entry that brings F to
-SATISFIED_LEVEL is at the pins, and up to 39 more entries (42 at DEPTH 16) can
-then reach the port FIFO, also while egress sends nothing from the port. The
-promise therefore holds for a SATISFIED_LEVEL of 24 or less (21 or less at
-DEPTH 16), down to 0. Each further cycle that a sender takes to stop adds up
-to 1.5 entries, for which SATISFIED_LEVEL must be lowered. A port shows 10
-only while egress can send from it (section 3), so a sender that respects
+SATISFIED_LEVEL, or that makes the port eligible if that comes later, is at
+the pins, and up to 39 more entries (42 at DEPTH 16) can then reach the port
+FIFO, also while egress sends nothing from the port. The promise therefore
+holds for a SATISFIED_LEVEL of 24 or less (21 or less at DEPTH 16), down to 0.
+Each further cycle that a sender takes to stop adds up to 1.5 entries, for
+which SATISFIED_LEVEL must be lowered. A port shows 10 only while it is
+eligible (section 3), so while egr_ready is high a sender that respects
 stat_fifo can always finish the packets that it has started.
 
 Shorter packets or shorter bursts can make more entries per group than the
