@@ -1,0 +1,67 @@
+# ============================================================================
+# eco_status_route.tcl    status patch of a routed layout, routed
+# ============================================================================
+
+source flow/settings.tcl
+
+set from    $::env(PATCH_FROM)
+set logs    $build/logs
+set prefix  $build/eco_status
+set report  $build/reports/6_2_route.txt
+file mkdir $logs $build/reports
+
+proc run {log args} {
+    global threads
+    set ::env(NUM_THREADS) $threads
+    puts "eco_status: [join $args] > $log"
+    if {[catch {exec {*}$args > $log 2>@1}]} {
+        error "eco_status: [lindex $args end] failed, see $log"
+    }
+}
+
+proc lines {file} {
+    set channel [open $file]
+    set result [split [string trim [read $channel]] \n]
+    close $channel
+    return [lsearch -all -inline -not $result {}]
+}
+
+# Patch
+run $logs/6_2_status_cone.log python3 flow/eco_status_cone.py $build/1_synth.v $prefix.cones
+set ::env(PATCH_DB)    $from/6_3_eco.odb
+set ::env(PATCH_CONES) $prefix.cones
+set ::env(PATCH_OUT)   $build/6_2_status_patch.odb
+set ::env(PATCH_CELLS) $prefix.cells
+run $logs/6_2_status_patch.log openroad -exit -no_init flow/eco_status.tcl
+
+# Nets near the new cells keep their guides, and nets whose wires reach a
+# pin across a clip line lose their wires first (flow/eco_nets.py)
+run $logs/6_2_status_nets.log openroad -python -exit flow/eco_nets.py $build/6_2_status_patch.odb \
+    $prefix.before.sig $prefix.cells $prefix.local $prefix.reach
+set channel [open $prefix.strip w]
+puts $channel [join [lmap line [lines $prefix.reach] {lindex [split $line] 0}] \n]
+close $channel
+
+# Route
+set ::env(ROUTE_DB)         $build/6_2_status_patch.odb
+set ::env(ROUTE_OUT)        $build/6_2_route.odb
+set ::env(ROUTE_STRIP)      $prefix.strip
+set ::env(ROUTE_KEEP)       $prefix.local
+set ::env(ROUTE_REPORT)     $build/reports/6_2_route_drc.rpt
+set ::env(ROUTE_STOPPED)    $prefix.stopped
+set ::env(ROUTE_ITERATIONS) 64
+set ::env(ROUTE_FULL)       0
+run $logs/6_2_status_route.log openroad -exit -no_init flow/eco_route.tcl
+
+set line [exec grep "^eco_route: violations by iteration" $logs/6_2_status_route.log]
+set counts [regexp -all -inline {\d+} [regsub {^.*iteration } $line {}]]
+set patch [exec grep "^eco_status: .* cells copied" $logs/6_2_status_patch.log]
+set channel [open $report w]
+puts $channel "status patch of $from/6_3_eco.odb"
+puts $channel [string map {"eco_status: " ""} $patch]
+puts $channel "violations by iteration [join $counts {, }]"
+puts $channel [format "%-20s %d" drc_violations [lindex $counts end]]
+close $channel
+if {[lindex $counts end] != 0} {
+    error "eco_status: the route ends with [lindex $counts end] violations"
+}
