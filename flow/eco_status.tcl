@@ -329,9 +329,46 @@ dict for {net head} $head_of_root {
 # Placement and global route
 # ----------------------------------------------------------------------------
 
+# Each copied cell goes to the mean of the centres of its nets' other pins,
+# ten times over, before legalization. Nets of more than 12 pins (the level
+# registers) pull nowhere. Left in one cluster at the head, the cones drew
+# over 2,900 shorts from the router.
 set moving [dict create]
 foreach name $added {
     dict set moving $name 1
+}
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+for {set pass 0} {$pass < 10} {incr pass} {
+    foreach name $added {
+        set inst [$block findInst $name]
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set others [lsearch -all -inline -not -exact [lmap other [$net getITerms] {$other getInst}] $inst]
+            if {![llength $others] || [llength $others] > 12} {
+                continue
+            }
+            foreach other $others {
+                lassign [centre $other] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                incr count
+            }
+        }
+        if {$count} {
+            set width [[$inst getMaster] getWidth]
+            set height [[$inst getMaster] getHeight]
+            $inst setLocation [expr {$sum_x / $count - $width / 2}] [expr {$sum_y / $count - $height / 2}]
+        }
+    }
 }
 foreach inst [$block getInsts] {
     if {![dict exists $moving [$inst getName]] && [$inst getPlacementStatus] ni {FIRM FIXED LOCKED}} {

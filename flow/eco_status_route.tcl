@@ -34,12 +34,14 @@ set ::env(PATCH_OUT)   $build/6_2_status_patch.odb
 set ::env(PATCH_CELLS) $prefix.cells
 run $logs/6_2_status_patch.log openroad -exit -no_init flow/eco_status.tcl
 
-# Nets near the new cells keep their guides, and nets whose wires reach a
-# pin across a clip line lose their wires first (flow/eco_nets.py)
+# Nets within 1 um of the new cells and nets whose wires reach a pin
+# across a clip line lose their wires (flow/eco_nets.py). The copied cones
+# stand in clusters of about 35 cells under routed met1, and with those
+# wires kept the router left over 2,900 shorts after five iterations.
 run $logs/6_2_status_nets.log openroad -python -exit flow/eco_nets.py $build/6_2_status_patch.odb \
     $prefix.before.sig $prefix.cells $prefix.local $prefix.reach
 set channel [open $prefix.strip w]
-puts $channel [join [lmap line [lines $prefix.reach] {lindex [split $line] 0}] \n]
+puts $channel [join [lmap line [concat [lines $prefix.reach] [lines $prefix.local]] {lindex [split $line] 0}] \n]
 close $channel
 
 # Route
@@ -51,15 +53,34 @@ set ::env(ROUTE_REPORT)     $build/reports/6_2_route_drc.rpt
 set ::env(ROUTE_STOPPED)    $prefix.stopped
 set ::env(ROUTE_ITERATIONS) 64
 set ::env(ROUTE_FULL)       0
-run $logs/6_2_status_route.log openroad -exit -no_init flow/eco_route.tcl
 
-set line [exec grep "^eco_route: violations by iteration" $logs/6_2_status_route.log]
-set counts [regexp -all -inline {\d+} [regsub {^.*iteration } $line {}]]
+# A route that ends with violations starts again from the checkpoint with
+# the nets in its markers stripped as well, twice at most
+set strip [lines $prefix.strip]
+for {set attempt 1} {1} {incr attempt} {
+    set log $logs/6_2_status_route$attempt.log
+    run $log openroad -exit -no_init flow/eco_route.tcl
+    set line [exec grep "^eco_route: violations by iteration" $log]
+    set counts [regexp -all -inline {\d+} [regsub {^.*iteration } $line {}]]
+    if {[lindex $counts end] == 0 || $attempt > 2} {
+        break
+    }
+    set channel [open $::env(ROUTE_REPORT)]
+    foreach marker [split [read $channel] \n] {
+        if {[string match *srcs:* $marker]} {
+            lappend strip {*}[lmap {- name} [regexp -all -inline {net:(\S+)} $marker] {set name}]
+        }
+    }
+    close $channel
+    set channel [open $prefix.strip w]
+    puts $channel [join [lsort -unique $strip] \n]
+    close $channel
+}
 set patch [exec grep "^eco_status: .* cells copied" $logs/6_2_status_patch.log]
 set channel [open $report w]
 puts $channel "status patch of $from/6_3_eco.odb"
 puts $channel [string map {"eco_status: " ""} $patch]
-puts $channel "violations by iteration [join $counts {, }]"
+puts $channel "route attempts $attempt, violations by iteration of the last [join $counts {, }]"
 puts $channel [format "%-20s %d" drc_violations [lindex $counts end]]
 close $channel
 if {[lindex $counts end] != 0} {
