@@ -126,10 +126,8 @@ foreach inst [$block getInsts] {
 }
 
 # Head of each status flop's D path: the net that the first cell other than
-# a buffer drives. Each copied cell is put at the head's driver of the port
-# that reaches it first, and the legalizer spreads them.
+# a buffer drives
 set heads [dict create]
-set places [dict create]
 foreach root $roots {
     lassign $root flop -
     set inst [register $flop]
@@ -145,46 +143,41 @@ foreach root $roots {
         set net [[pin [$driver getInst] A] getNet]
     }
     dict set heads $flop [list $net $driver]
-    regexp {stat_core\[(\d+)\]} $flop -> bit
-    if {![dict exists $places [expr {$bit / 2}]]} {
-        dict set places [expr {$bit / 2}] [[$driver getInst] getLocation]
-    }
 }
 
-set owner [dict create]
-foreach root $roots {
-    lassign $root flop net
-    regexp {stat_core\[(\d+)\]} $flop -> bit
-    dict set owner $net [expr {$bit / 2}]
-}
-set cell_of_output [dict create]
+# Port and depth of each copied cell, from the roots back
+set driver_of [dict create]
 foreach cell $cells {
     foreach field [lrange $cell 2 end] {
-        set net [string range $field [expr {[string first = $field] + 1}] end]
-        dict lappend cell_of_output $net $cell
+        set split [string first = $field]
+        if {[string range $field 0 [expr {$split - 1}]] in {X Y}} {
+            dict set driver_of [string range $field [expr {$split + 1}] end] $cell
+        }
     }
 }
 set place_of [dict create]
-set queue [dict keys $owner]
+set queue {}
+foreach root $roots {
+    lassign $root flop net
+    regexp {stat_core\[(\d+)\]} $flop -> bit
+    lappend queue [list $net [expr {$bit / 2}] 0]
+}
 while {[llength $queue]} {
-    set net [lindex $queue 0]
+    lassign [lindex $queue 0] net port depth
     set queue [lrange $queue 1 end]
-    set port [dict get $owner $net]
-    if {![dict exists $cell_of_output $net]} {
+    if {![dict exists $driver_of $net]} {
         continue
     }
-    foreach cell [dict get $cell_of_output $net] {
-        set name [lindex $cell 0]
-        if {[dict exists $place_of $name]} {
-            continue
-        }
-        dict set place_of $name $port
-        foreach field [lrange $cell 2 end] {
-            set input [string range $field [expr {[string first = $field] + 1}] end]
-            if {![dict exists $owner $input]} {
-                dict set owner $input $port
-                lappend queue $input
-            }
+    set cell [dict get $driver_of $net]
+    set name [lindex $cell 0]
+    if {[dict exists $place_of $name]} {
+        continue
+    }
+    dict set place_of $name [list $port $depth]
+    foreach field [lrange $cell 2 end] {
+        set split [string first = $field]
+        if {[string range $field 0 [expr {$split - 1}]] ni {X Y}} {
+            lappend queue [list [string range $field [expr {$split + 1}] end] $port [expr {$depth + 1}]]
         }
     }
 }
@@ -199,7 +192,8 @@ foreach root $roots {
     }
     lassign [dict get $heads $flop] head driver
     $driver disconnect
-    lappend dropped [$driver getInst]
+    regexp {stat_core\[(\d+)\]} $flop -> bit
+    lappend dropped [list [[$driver getInst] getName] [expr {$bit / 2}]]
     dict set head_of_root $net $head
 }
 
@@ -240,9 +234,6 @@ foreach cell $cells {
     if {![dict exists $place_of $name]} {
         fail "cell $name is reached by no root"
     }
-    lassign [dict get $places [dict get $place_of $name]] x y
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
     lappend added [$inst getName]
 }
 dict for {net head} $head_of_root {
@@ -259,10 +250,19 @@ dict for {net head} $head_of_root {
 # diodes on their output nets, back to the registers
 set removed 0
 set diodes 0
-set queue [lmap inst $dropped {$inst getName}]
+set old_sites [dict create]
+set queued [dict create]
+set queue {}
+foreach entry $dropped {
+    lassign $entry name port
+    lappend queue [list $name $port 0]
+    dict set queued $name 1
+}
 while {[llength $queue]} {
-    set inst [$block findInst [lindex $queue 0]]
+    lassign [lindex $queue 0] name port depth
     set queue [lrange $queue 1 end]
+    dict unset queued $name
+    set inst [$block findInst $name]
     if {$inst eq "NULL" || ![is_logic $inst]} {
         continue
     }
@@ -277,6 +277,7 @@ while {[llength $queue]} {
             lappend inputs [[$iterm getNet] getName]
         }
     }
+    dict lappend old_sites $port [list $depth {*}[$inst getLocation]]
     odb::dbInst_destroy $inst
     incr removed
     if {$out_net ne "NULL"} {
@@ -286,15 +287,16 @@ while {[llength $queue]} {
         }
         odb::dbNet_destroy $out_net
     }
-    foreach name $inputs {
-        set net [$block findNet $name]
+    foreach input $inputs {
+        set net [$block findNet $input]
         if {$net eq "NULL"} {
             continue
         }
-        lappend touched $name
+        lappend touched $input
         set driver [$net getFirstOutput]
-        if {$driver ne "NULL" && [lsearch -exact $queue [[$driver getInst] getName]] < 0} {
-            lappend queue [[$driver getInst] getName]
+        if {$driver ne "NULL" && ![dict exists $queued [[$driver getInst] getName]]} {
+            dict set queued [[$driver getInst] getName] 1
+            lappend queue [list [[$driver getInst] getName] $port [expr {$depth + 1}]]
         }
     }
 }
@@ -329,45 +331,62 @@ dict for {net head} $head_of_root {
 # Placement and global route
 # ----------------------------------------------------------------------------
 
-# Each copied cell goes to the mean of the centres of its nets' other pins,
-# ten times over, before legalization. Nets of more than 12 pins (the level
-# registers) pull nowhere. Left in one cluster at the head, the cones drew
-# over 2,900 shorts from the router.
+# The copied cells of each port stand on a grid of 8 um around the mean of
+# the port's own registers among their inputs (fill and fifo_eligible),
+# in order of depth from the status flops, and the legalizer takes each to
+# the nearest free site. The level registers and the heads are far away
+# and only reach the cluster by one net each, which the ECO stage repairs.
+# At the mean of their nets' other pins the cells of a chain spread over
+# the die (setup -43.7 ns at ss on the patch's extraction), and on the
+# sites of the old logic matched by depth they zig-zagged 600 um between
+# the fill and level registers (-30.8 ns on the global route's estimate).
 set moving [dict create]
 foreach name $added {
     dict set moving $name 1
 }
-proc centre {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-for {set pass 0} {$pass < 10} {incr pass} {
-    foreach name $added {
-        set inst [$block findInst $name]
-        set sum_x 0
-        set sum_y 0
-        set count 0
+set grid [expr {8 * $micron}]
+for {set port 0} {$port < 8} {incr port} {
+    set copies {}
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    dict for {name place} $place_of {
+        if {[lindex $place 0] != $port} {
+            continue
+        }
+        set inst [$block findInst "eco_status_[plain $name]"]
+        lappend copies [list $inst [lindex $place 1]]
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            if {$net eq "NULL" || [$iterm isOutputSignal]} {
                 continue
             }
-            set others [lsearch -all -inline -not -exact [lmap other [$net getITerms] {$other getInst}] $inst]
-            if {![llength $others] || [llength $others] > 12} {
-                continue
-            }
-            foreach other $others {
-                lassign [centre $other] x y
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL" && [[[$driver getInst] getMaster] isSequential] \
+                    && ![string match *_level* [[$driver getInst] getName]]} {
+                lassign [[$driver getInst] getLocation] x y
                 set sum_x [expr {$sum_x + $x}]
                 set sum_y [expr {$sum_y + $y}]
                 incr count
             }
         }
-        if {$count} {
-            set width [[$inst getMaster] getWidth]
-            set height [[$inst getMaster] getHeight]
-            $inst setLocation [expr {$sum_x / $count - $width / 2}] [expr {$sum_y / $count - $height / 2}]
-        }
+    }
+    if {!$count} {
+        fail "the cones of port $port read no fill or fifo_eligible register"
+    }
+    set side [expr {int(ceil(sqrt([llength $copies])))}]
+    set index 0
+    foreach copy [lsort -integer -index 1 $copies] {
+        set x [expr {$sum_x / $count + ($index % $side - $side / 2) * $grid}]
+        set y [expr {$sum_y / $count + ($index / $side - $side / 2) * $grid}]
+        [lindex $copy 0] setLocation $x $y
+        [lindex $copy 0] setPlacementStatus PLACED
+        incr index
+    }
+}
+foreach name $added {
+    if {[[$block findInst $name] getPlacementStatus] ne "PLACED"} {
+        fail "$name was given no site"
     }
 }
 foreach inst [$block getInsts] {
@@ -399,6 +418,15 @@ foreach name [lsort -unique $touched] {
     incr routed
 }
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/6_3_eco_status_congestion.rpt
+
+# Clock nets, which the patch's route must leave as they are
+set channel [open $::env(PATCH_CLOCKS) w]
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        puts $channel [$net getName]
+    }
+}
+close $channel
 
 set channel [open $::env(PATCH_CELLS) w]
 foreach name $added {

@@ -32,23 +32,40 @@ set ::env(PATCH_DB)    $from/6_3_eco.odb
 set ::env(PATCH_CONES) $prefix.cones
 set ::env(PATCH_OUT)   $build/6_2_status_patch.odb
 set ::env(PATCH_CELLS) $prefix.cells
+set ::env(PATCH_CLOCKS) $prefix.clocks
 run $logs/6_2_status_patch.log openroad -exit -no_init flow/eco_status.tcl
 
 # Nets within 1 um of the new cells and nets whose wires reach a pin
 # across a clip line lose their wires (flow/eco_nets.py). The copied cones
 # stand in clusters of about 35 cells under routed met1, and with those
 # wires kept the router left over 2,900 shorts after five iterations.
+# Clock nets keep their wires and lose their guides, so that the router
+# never rips them up: stripped, 91 of them moved core_clk's latest sink at
+# ss from 3.537 to 3.549 ns.
 run $logs/6_2_status_nets.log openroad -python -exit flow/eco_nets.py $build/6_2_status_patch.odb \
     $prefix.before.sig $prefix.cells $prefix.local $prefix.reach
+set clocks [dict create]
+foreach name [lines $prefix.clocks] {
+    dict set clocks $name 1
+}
+proc signal_lines {file} {
+    global clocks
+    return [lmap line [lines $file] {
+        expr {[dict exists $clocks [lindex [split $line] 0]] ? [continue] : [lindex [split $line] 0]}
+    }]
+}
 set channel [open $prefix.strip w]
-puts $channel [join [lmap line [concat [lines $prefix.reach] [lines $prefix.local]] {lindex [split $line] 0}] \n]
+puts $channel [join [concat [signal_lines $prefix.reach] [signal_lines $prefix.local]] \n]
+close $channel
+set channel [open $prefix.keep w]
+puts $channel [join [signal_lines $prefix.local] \n]
 close $channel
 
 # Route
 set ::env(ROUTE_DB)         $build/6_2_status_patch.odb
 set ::env(ROUTE_OUT)        $build/6_2_route.odb
 set ::env(ROUTE_STRIP)      $prefix.strip
-set ::env(ROUTE_KEEP)       $prefix.local
+set ::env(ROUTE_KEEP)       $prefix.keep
 set ::env(ROUTE_REPORT)     $build/reports/6_2_route_drc.rpt
 set ::env(ROUTE_STOPPED)    $prefix.stopped
 set ::env(ROUTE_ITERATIONS) 64
