@@ -71,33 +71,44 @@ set ::env(ROUTE_STOPPED)    $prefix.stopped
 set ::env(ROUTE_ITERATIONS) 64
 set ::env(ROUTE_FULL)       0
 
-# A route that ends with violations starts again from the checkpoint with
-# the nets in its markers stripped as well, twice at most
-set strip [lines $prefix.strip]
+# A route that ends with violations is routed again from its result with
+# the nets in its markers stripped, clock nets among them, twice at most.
+# Started again from the checkpoint, the whole route took another 30
+# minutes.
+set all_counts {}
 for {set attempt 1} {1} {incr attempt} {
     set log $logs/6_2_status_route$attempt.log
     run $log openroad -exit -no_init flow/eco_route.tcl
     set line [exec grep "^eco_route: violations by iteration" $log]
     set counts [regexp -all -inline {\d+} [regsub {^.*iteration } $line {}]]
+    lappend all_counts $counts
     if {[lindex $counts end] == 0 || $attempt > 2} {
         break
     }
+    set markers {}
     set channel [open $::env(ROUTE_REPORT)]
     foreach marker [split [read $channel] \n] {
         if {[string match *srcs:* $marker]} {
-            lappend strip {*}[lmap {- name} [regexp -all -inline {net:(\S+)} $marker] {set name}]
+            lappend markers {*}[lmap {- name} [regexp -all -inline {net:(\S+)} $marker] {set name}]
         }
     }
     close $channel
-    set channel [open $prefix.strip w]
-    puts $channel [join [lsort -unique $strip] \n]
+    set channel [open $prefix.markers w]
+    puts $channel [join [lsort -unique $markers] \n]
     close $channel
+    file copy -force $::env(ROUTE_OUT) $build/6_2_status_attempt$attempt.odb
+    set ::env(ROUTE_DB)    $build/6_2_status_attempt$attempt.odb
+    set ::env(ROUTE_STRIP) $prefix.markers
+    set ::env(ROUTE_KEEP)  $prefix.markers
 }
+
 set patch [exec grep "^eco_status: .* cells copied" $logs/6_2_status_patch.log]
 set channel [open $report w]
 puts $channel "status patch of $from/6_3_eco.odb"
 puts $channel [string map {"eco_status: " ""} $patch]
-puts $channel "route attempts $attempt, violations by iteration of the last [join $counts {, }]"
+foreach counts $all_counts {
+    puts $channel "violations by iteration [join $counts {, }]"
+}
 puts $channel [format "%-20s %d" drc_violations [lindex $counts end]]
 close $channel
 if {[lindex $counts end] != 0} {
