@@ -514,4 +514,9 @@ Clocks    core_clk insertion is 3.537 ns at ss against the 3.5 ns target, and it
           balancing its own clock to the block uses the mean arrivals of section 5.2.
 Models    The Liberty models are up to 0.340 ns optimistic on egr_ready input setup at ss
           (section 8.3), so a parent keeps that margin or times the block flat.
+Status    From commit a54bfe3 the RTL gives a port code 10 only while it is eligible. At a
+          SATISFIED_LEVEL of 0 or 1 a port that holds one entry of an open packet shows 01 or
+          00, so a sender that respects stat_fifo may send more of that packet. The views of
+          R12 still show 10 there, and a sender that respects it hangs, so a parent that uses
+          them keeps SATISFIED_LEVEL at 2 or more. No layout of the new RTL has been signed off.
 ========= ======================================================================================

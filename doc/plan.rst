@@ -589,6 +589,12 @@ then fails on it. Every round holds the latest core_clk sink arrival at ss
 and the spread of the latest arrivals against their figures before the
 round, after the clock repair and again when it saves its checkpoint, and a
 round that makes either later or wider, to the picosecond, fails the stage.
+The stage also reports the tree on each of its extractions (the routed
+database before the first round, each round's route and the final
+database) against the one before, and holds the last against the first. It
+fails where the latest sink ends later or the spread wider, to the
+picosecond, or the spread over 0.6 ns. A round in between may stand worse
+where a later round mends it.
 
 A buffer in series would add a stage ahead of the loads that it drives and
 make them later. Where every load of a net lies far from its driver, each
@@ -608,6 +614,16 @@ remain, routed in the same way. The stage extracts again and starts a
 second round when the result is not clean. On R4's first-round change of 24
 cells the route took 561 s at four threads and changed no other net (run
 E4).
+
+A change of the RTL that touches only the next state of a few registers
+can be made on a routed layout. With PATCH_FROM naming the build folder of
+that layout, the route stage copies the fan-in cones of the status flops
+from the new synthesis into the layout's ECO database, with each port's
+cells on an 8 um grid at its fill and fifo_eligible registers, removes the
+old logic that is left without loads, and routes the touched nets and the
+signal nets within 1 um of the new cells. Clock nets keep their wires
+unless a violation that remains names them. The ECO stage then repairs the
+patch like any route.
 
 Two kinds of buffer are placed by script ahead of any repair:
 

@@ -88,6 +88,9 @@ H7    17fde55   global route  (not timed)  (not timed)  (not timed) -          (
 F1    500f261   ECO, round 1  -0.207 ns    (stopped)    +0.075 ns   -          -       -            -            R12 record
 F2    (none)    ECO, round 1  +0.106 ns    0.000 ns     +0.052 ns   -          -       -            -            R12 record
 R12   36cd1ec   sign-off      +0.057 ns    0.000 ns     +0.052 ns   0          0       1,069,015    -            R12 record
+F3    420dd43   ECO, final    +0.106 ns    0.000 ns     +0.044 ns   -          -       -            -            R14 record
+R13   a54bfe3   global route  -0.776 ns    -20.8 ns     +0.036 ns   0          (none)  -            -            R14 record
+R14   09db44d   ECO, round 1  -6.769 ns    -26.135 ns   +0.052 ns   -          0       -            -            R14 record
 ===== ========= ============= ============ ============ =========== ========== ======= ============ ============ ========================
 
 The cell area counts standard cells without taps and fill, and the design
@@ -211,3 +214,14 @@ point, on the round's estimate. R12 is ``make signoff`` from a clean clone
 of 17fde55, the closing run of release 1.3, whose ECO and sign-off ran at
 36cd1ec in the same clone, recorded in runs/signoff.csv; its hold figure is
 at ff and its cell area comes from make cell-area.
+F3 is the final extraction of the ECO stage of 420dd43 on R11's final ECO
+database, with the stage's core_clk check on R11's ECO
+(runs/f3_eco_clock_check.txt). R13 is ``make signoff`` from a clean clone
+of a54bfe3, whose RTL gives code 10 only while a port is eligible, stopped
+by hand at the start of its detailed route. Its figures are the
+global-route stage report's after the antennas (hold at ff), with the TNS
+of the stage's repair (runs/r13_global_route.txt). R14 is ``make signoff
+PATCH_FROM=<R12's build folder>`` from a clean clone of 09db44d in a copy
+of R12's build folder, whose figures are those of the ECO stage's first
+extraction of the patched route (hold at ff); its ECO had not ended when
+the table was written (runs/r14_status_patch.rst).

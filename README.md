@@ -21,33 +21,50 @@ coloured by unit, is in runs/placed.png.
 
 ## Status
 
-Release 1.3 is made from the closing run R12. Its RTL, testbench and reset
-LEVELS are release 1.2's. The flow builds and repairs the core_clk tree
-anew: the balancing puts a clkbuf_16 where the leaf stood on the root net
-and never delays the latest sink, the global-route stage ends by balancing
-core_clk on its own parasitics, and the ECO's clock repair adds no stage and
-fails the stage when the tree at ss comes out later or wider than before
-the round (design plan, sections 3.2 and 6.4).
+The block is not signed off. The RTL of this commit gives a port code 10
+only while the port is eligible (commit a54bfe3, interface specification,
+sections 2.6, 3 and 6.1), so that a sender that respects stat_fifo can
+finish every packet that it has started at any LEVELS value, and no layout
+of this RTL has been closed yet. The last layout that passed sign-off is
+release 1.3's, run R12, of the RTL before a54bfe3, whose port FIFO hangs
+such a sender at a SATISFIED_LEVEL of 0 or 1. Its views, figures and
+picture are those given below, and they do not carry the new status rule.
 
-R12's stages are `make signoff SIGNOFF_FLAGS=--record NUM_THREADS=12` from
-a clean clone of 17fde55 beside the working checkout, on this machine (AMD
-EPYC, 15 cores, OpenROAD 26Q2, Yosys 0.69, signoff 1.6d). Its ECO stopped
-four times on the tree of its route, and the clone was moved on to each
-fix of flow/eco.tcl, so that its ECO and sign-off ran at 36cd1ec on the
-same route database (runs/r12_closing.rst). Its verdict is SIGNOFF PASS
-with 29 checks passed (runs/r12_signoff_verdict.txt), with setup +0.057 ns
-at ss and hold +0.052 ns at ff, and runs/signoff.csv holds its record.
+Two layouts of the new RTL were started, as recorded in
+runs/r14_status_patch.rst:
 
-Before any ECO, R12's route, extracted at ss, read core_clk insertion
-3.642 ns and a spread of 0.567 ns over the flops and SRAM clock pins
-(R11: 3.766 and 0.638 ns). At sign-off the tree reads 3.537 ns and 0.496
-ns at ss, so the skew target of 0.6 ns is met and the insertion is 0.143
-ns earlier than release 1.1's listed 3.680 ns, though still 0.037 ns over
-the 3.5 ns target. The project's own check-clocks therefore fails on
-insertion alone, which signoff/pending lists, and `make signoff` ends with
-exit 2. The hand-off views of R12 are built by `make views-out
-ROUTED=<R12's build folder> RUN=R12` and read back
-(runs/r12_views_readback.txt). The die is fixed at 2,869 x 1,913 um.
+- R13, `make signoff SIGNOFF_FLAGS=--record NUM_THREADS=12` from a clean
+  clone of a54bfe3, missed setup by 0.776 ns at ss at the end of its
+  global-route stage, on the fifo_eligible paths of the port FIFO, with
+  the latest core_clk sink at 3.562 ns on the stage's estimate (R12: +0.158
+  and 3.505 ns). It was stopped at the start of its detailed route
+  (runs/r13_global_route.txt).
+- R14 is R12's routed layout with the new status logic copied into it:
+  `make signoff SIGNOFF_FLAGS=--record NUM_THREADS=12 PATCH_FROM=<R12's
+  build folder>` from a clean clone of 09db44d in a copy of R12's build
+  folder. Its route stage copied the fan-in cones of the 16 stat_core flops
+  (283 cells) into R12's ECO database, removed the 257 cells of the old
+  logic and routed the change to no violation. Extracted before the ECO,
+  it read setup -6.769 ns at ss on the copied cones, 463 slew misses, and
+  core_clk at 3.547 ns with a spread of 0.506 ns, 10 ps later than R12's
+  sign-off figures. The first ECO round's repair took setup to +0.057 ns
+  on its estimate with 4 slew misses left. The ECO, sign-off and own
+  checks of R14 had not finished when this commit was made, so R14 has no
+  verdict here.
+
+The tree of R14's patched route is later than R12's 3.537 ns at ss, so
+R14 can at best match release 1.3 on the core_clk insertion, which stays
+listed against the 3.5 ns target in signoff/pending.
+
+Release 1.3's closing run R12 is `make signoff SIGNOFF_FLAGS=--record
+NUM_THREADS=12` from a clean clone of 17fde55, with its ECO and sign-off at
+36cd1ec (runs/r12_closing.rst). Its verdict is SIGNOFF PASS with 29 checks
+passed (runs/r12_signoff_verdict.txt), with setup +0.057 ns at ss and hold
++0.052 ns at ff, and runs/signoff.csv holds its record. At sign-off its
+tree reads 3.537 ns and 0.496 ns at ss, so the skew target of 0.6 ns is met
+and the insertion misses the 3.5 ns target by 0.037 ns. The project's own
+check-clocks therefore fails on insertion alone, and `make signoff` ends
+with exit 2. The die is fixed at 2,869 x 1,913 um.
 
 What is closed and what is not, check by check, is given in the following
 table.
@@ -62,9 +79,10 @@ table.
 | check-clock-slew (own) | passed, 0.743 ns at worst at ss | passed, 0.666 ns at worst at ss | |
 | check-utilization, scan-shift, four-state (own) | passed: 46.03% at the floorplan and 52.32% routed; 8 chains over 2,757 shifts; 8,413 checks | passed: 46.03% at the floorplan and 52.66% routed; 8 chains over 2,757 shifts; 8,413 checks over 800 core_clk cycles | |
 
-## Closing run R12
+## Closing run R12 (release 1.3)
 
-The following table gives each target against R12's result.
+The following table gives each target against R12's result, on the RTL
+before a54bfe3.
 
 | Target | Specification | Measured in R12 |
 |---|---|---|
@@ -99,19 +117,29 @@ incrementally in new processes. R12 ended with 1,311 diodes, against 2,360
 in R11. The cell area is 1,069,015 um2 (runs/r12_cell_area.txt), and the
 power 155.4 mW (R11: 147.6 mW).
 
-## Changes since release 1.2
+## Changes since release 1.3
 
 | Change | Commit | Measured |
 |---|---|---|
-| ECO: a round that makes the core_clk tree at ss later or wider (latest sink or spread of the latest arrivals, to the picosecond) fails the stage, after the clock repair and at the save point of every round | 500f261 | on R11's route, with the split in series, the stage fails: 3.766 to 3.899 ns and 0.638 to 0.771 ns (run F1, runs/f1_eco_guard.txt) |
-| Balancing with a clkbuf_16 facing the root net under a fixed ceiling; final balancing of core_clk at the end of the global-route stage (slow roots split in parallel, late delayed leaves trimmed, early leaves balanced to 0.3 ns); ECO clock repair by split in parallel | 17fde55 | R12's global-route stage: latest sink 3.505 ns, spread 0.287 ns, 137 diodes on 94 tree nets (R11: 3.843 ns, 0.552 ns, 1,153 on 248); split in parallel on R11's route: 3.751 and 0.623 ns (run F2) |
-| ECO clock repair: a far delay cell whose input misses the slew limit moves halfway along its routed path with its diodes, and its leaf loses the delay cell next to it | 36089ca, 9ee125c, 58bfee0, 36cd1ec | R12's ECO, design review rows B6 to B8 |
+| A port shows code 10 only while it is eligible (two entries, or an entry that ends a packet); the bench model follows | a54bfe3 | the twelve bench runs pass |
+| test=status_low_levels: LEVELS 0x00000101 with one entry of an open packet on port 0, then 0x00000101, 0x00000000 and the reset value written while a sender that respects stat_fifo has packets open on six ports; every packet must close within 2,000 spi_rx_clk cycles with nothing dropped | 85a32db | fails on release 1.3's port FIFO (port 0 shows 10 with one entry) and on a port FIFO that shows 10 from one entry of an open packet (design review row E1); passes on a54bfe3 |
+| Interface specification, sections 2.6, 3 and 6.1: code 10 only while the port is eligible, at any LEVELS value | 85a32db, 0d91cde | design review, section 16 (rows E1 to E3) |
+| ECO: the stage reports the core_clk tree at ss on each extraction against the one before, and fails when its final extraction is later or wider than the one before its first round, or over 0.6 ns of spread; `make eco-clock-check-fails` (a CI step) shows it failing on R11's ECO | 420dd43 | on R11's ECO, 3.766 and 0.638 ns before and 3.928 and 0.800 ns at the end (the stage's own extraction of R11's final database, run F3): fails on all three counts (runs/f3_eco_clock_check.txt) |
+| Status patch of a routed layout (`PATCH_FROM`): the route stage copies the stat_core flops' new fan-in cones from the synthesis into a layout routed before a54bfe3, removes the old logic and routes the change | d01f3b6, cf4177f, e3cec21, 09db44d | R14: 283 cells copied, 257 cells and 4 diodes removed (runs/r14_status_patch.rst) |
 
-No ECO patch or metal change of an earlier release is needed by the new
-layout, and none stands in the tree.
+A layout of this RTL made from R12's needs the status patch
+(flow/eco_status.tcl, flow/eco_status_cone.py and
+flow/eco_status_route.tcl), which runs in the build when `PATCH_FROM` is
+given. No other ECO patch or metal change of an earlier release is needed,
+and none stands in the tree.
 
 ## Earlier releases
 
+Release 1.3 was made from the closing run R12 at 17fde55, with its ECO and
+sign-off at 36cd1ec (runs/r12_closing.rst): SIGNOFF PASS with 29 passed,
+and check-clocks failing on core_clk insertion 3.537 ns at ss, with a skew
+of 0.496 ns. Its port FIFO showed code 10 from F >= SATISFIED_LEVEL, which
+hangs a sender that respects stat_fifo at a SATISFIED_LEVEL of 0 or 1.
 Release 1.2 was made from the closing run R11 at 55c0ada, with its sign-off
 at 82c47e5 (runs/r11_closing.rst): SIGNOFF PASS with 29 passed, the release
 run SIGNOFF PASS with 30 passed, and check-clocks failing on core_clk
@@ -145,8 +173,21 @@ router was not tried, and the route may part after the global route, as
 R6's rebuild and R9 did. The record check then fails until the rebuild is
 recorded anew (`SIGNOFF_FLAGS=--record`).
 
+A layout made with the status patch is rebuilt in two steps: `make eco
+NUM_THREADS=12` in a clean clone of 36cd1ec gives R12's folder (R12's
+stages up to the route ran at 17fde55, whose flow differs from 36cd1ec's
+only in flow/eco.tcl), and `make signoff NUM_THREADS=12
+PATCH_FROM=<that folder>` at this commit, in a copy of that folder, gives
+the patched layout. make synth at 09db44d gives the same netlist byte for
+byte as R13's synthesis, from which the patch takes its cones.
+
 ## What is open
 
+- Release 1.4: no layout of this RTL has passed sign-off. R14 (the status
+  patch of R12's layout) had not finished its ECO stage when this commit
+  was made, and R13 (a new full run) was stopped with setup -0.776 ns at
+  ss at the end of its global-route stage. The hand-off views, pin order,
+  picture and runs/signoff.csv are still R12's, of the RTL before a54bfe3.
 - core_clk insertion at ss: 3.537 ns in R12 against the 3.5 ns target,
   listed in signoff/pending, and 0.143 ns earlier than release 1.1's listed
   3.680 ns. The insertion is a listed miss after five attempts (R2's tree;
@@ -164,13 +205,13 @@ recorded anew (`SIGNOFF_FLAGS=--record`).
   round one more ungated root part and one cg_stats root part read 0.80 to
   0.90 ns at ss, and the latest sink went from 3.642 to 3.676 ns, which the
   second round mended.
-- The ECO's check holds each round's repair on the round's own estimate.
-  The extraction after a round's route is not held against the extraction
-  before the round: in R12, round 1's route read 3.676 ns and 0.601 ns at
-  ss, later and wider than the route before the ECO (3.642 and 0.567 ns)
-  and over the skew limit, which round 2 mended (3.537 and 0.496 ns at
-  sign-off). A check at the start of each round against the round before
-  is still to be added.
+- The status patch places each port's copied cones on a grid at its fill
+  registers and leaves the long nets to the level registers and the heads
+  to the ECO stage, which on R14's patched route repaired 463 slew misses
+  and -6.769 ns of setup in its first round. The patch's route kept the
+  clock nets but the tree still read 10 ps later than R12's at ss
+  (3.547 ns), from the route's changes around them; which nets moved it was
+  not traced.
 - Long root nets of the ungated tree: the roots stand at the centre and
   their loads west of the SRAMs, so those nets run 1.4 to 1.6 mm round the
   macros, much of it on met1, and they are the slow nets that the ECO
@@ -188,6 +229,13 @@ recorded anew (`SIGNOFF_FLAGS=--record`).
   The testbench runs the sender at a reaction of two cycles only, and at
   DEPTH 8 only. At DEPTH 16, which is not built, test=lookup_rate fails in
   its load-halving part.
+- test=status_low_levels checks an exact code only for one entry of an
+  open packet at LEVELS 0x00000101 (01). It runs with egr_ready high, a
+  sender that stops within two cycles and 16-byte bursts, and allows 2,000
+  spi_rx_clk cycles for the packets to close, so a port FIFO that shows 10
+  too rarely, or one that hangs only under backpressure, would pass it. No
+  bench test checks the codes at these levels with egr_ready low (design
+  review row E3).
 - The egress throughput figure is exactly 1000 with 20- to 24-byte packets,
   with 4 to 8 entries left in the port FIFOs after the window; with 20- to
   96-byte packets the window reads 788 to 810, because each port holds only
@@ -231,18 +279,20 @@ sky130_fd_sc_hd and sky130_sram_macros is read from `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off checks on the sources (lock, design, bench, coverage, mutants), the flow through global placement, the early sign-off run and the floorplan check with its fail-once case |
+| `make ci` | the test command: sign-off checks on the sources (lock, design, bench, coverage, mutants), the flow through global placement, the early sign-off run, the floorplan check with its fail-once case and the ECO stage's clock check on R11's ECO |
 | `make bench` | the testbench's twelve runs on the RTL |
 | `make model` | the Murphi models, outside CI |
 | `make synth floorplan pdn global place` | the flow stage by stage, into build/spi4rx/ |
 | `make cts` | the clock tree stage |
 | `make grt route eco finish gds` | global route with repair, balancing and antenna repair on its parasitics, detailed route, repair on extracted parasitics (clock nets included) with a new route, fill and final netlists, GDS |
-| `make views-out RUN=R12` | hand-off views from the final database into build/spi4rx/handoff/ (with `ROUTED=<folder>` from the routed folder of another checkout, which is taken as it stands, so that a fresh clone does not run the flow first): GDS, netlists with and without power pins, abstract LEF, SPEF per corner (the kit's max, nom and min rules), Liberty models and standalone SDC for func and shift at ss, tt and ff, the models' port slacks against flat timing (check/model_vs_flat.txt), and a read-back of every view (check/readback.txt, also `make views-readback`) |
-| `make pin-order RUN=R12` | the pin order of the final database (also with `ROUTED`), written to doc/pin_order.txt (a generated file) |
+| `make views-out RUN=R14` | hand-off views from the final database into build/spi4rx/handoff/ (with `ROUTED=<folder>` from the routed folder of another checkout, which is taken as it stands, so that a fresh clone does not run the flow first): GDS, netlists with and without power pins, abstract LEF, SPEF per corner (the kit's max, nom and min rules), Liberty models and standalone SDC for func and shift at ss, tt and ff, the models' port slacks against flat timing (check/model_vs_flat.txt), and a read-back of every view (check/readback.txt, also `make views-readback`) |
+| `make pin-order RUN=R14` | the pin order of the final database (also with `ROUTED`), written to doc/pin_order.txt (a generated file) |
 | `make cell-area` | cell area of the final database by class (synthesized, clock tree, repair buffers, diodes and the rest) |
 | `make checks` | the project's own checks: clock targets, clock slew, utilization, scan shift, four-state |
 | `make signoff` | the layout to GDS, the whole `signoff run`, then the own checks on the final database; fails when any fails; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make early`, `make check-floorplan`, `make check-clocks`, `make check-clock-slew`, `make check-utilization` | checks of the placed database and of the clock tree; each own check has a `-fails` target that shows it failing on a bad input |
+| `make eco-clock-check-fails` | the ECO stage's core_clk check on R11's ECO (runs/r11_eco_extractions.txt), which it must fail |
+| `make signoff PATCH_FROM=<folder>` | the status patch: the route stage takes the ECO database of the layout in `<folder>` (routed before a54bfe3) and copies the new status logic into it, in a build folder that is a copy of `<folder>`; the later stages run as usual |
 | `make four-state`, `make scan-shift` | the four-state reset check of the RTL and the scan shift simulation of the netlist |
 | `make picture`, `make picture-routed` | the layout picture of the placed design, coloured by unit, and of the final GDS |
 | `make route-repeat` | two detailed routes of the global-route database at the flow's thread count, stopped after iteration `REPEAT_ITERATIONS` (3), and the comparison of their violation counts and of every net's wires (build/spi4rx/repeat/compare.txt) |
