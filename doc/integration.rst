@@ -227,7 +227,8 @@ core_clk insertion over all core_clk flops and SRAM clock pins was 3.788 ns
 with 0.655 ns of skew at ss, 2.119 and 0.361 ns at tt and 1.380 and 0.210 ns
 at ff (run R2, sign-off parasitics).
 
-The mean arrivals of the closing run R12 are given in the following table.
+The mean arrivals of the closing run R12, the last signed-off layout, of
+the RTL before commit a54bfe3, are given in the following table.
 They are written into the header of each standalone SDC of that run.
 
 =========== ============ ============ ============

@@ -330,8 +330,9 @@ cg_fifo has 11, 87 and 323, cg_egress 7, 52 and 194, cg_lookup 3, 22 and 88,
 and cg_stats 4, 29 and 114. The ungated groups have 5, 37 and 95, and
 spi_rx_clk has 8, 64 and 234.
 
-Timed on the extracted parasitics of the sign-off run of the closing run
-R12, the gate clock pins are at the latencies given in the following table,
+The figures of this section are those of run R12, the last signed-off
+layout, of the RTL before commit a54bfe3. Timed on the extracted
+parasitics of the sign-off run of the closing run R12, the gate clock pins are at the latencies given in the following table,
 in ns after the core_clk port.
 
 =========== =============== =============== =============== ===================
