@@ -208,10 +208,16 @@ module spi4rx_portfifo
     // Status codes: 00 starving, 01 hungry, 10 satisfied. A port shows
     // satisfied only while it is eligible, so that a sender that waits for
     // its FIFO to drain is never left waiting for an entry that cannot leave.
+    // The eligible term is taken from the registered counts, which give the
+    // same value as the eligible flag (asserted below), so that the flag,
+    // which closes the scheduler's loop, drives no status logic.
+    logic stat_eligible;
+    assign stat_eligible = fill[p] >= 7'd2 || packets[p] != 7'd0;
+
     always_ff @(posedge clk_free or negedge rst_n) begin
       if (!rst_n) begin
         stat_core[2*p +: 2] <= 2'b00;
-      end else if (fill[p] >= satisfied_level && eligible[p]) begin
+      end else if (fill[p] >= satisfied_level && stat_eligible) begin
         stat_core[2*p +: 2] <= 2'b10;
       end else if (fill[p] >= hungry_level) begin
         stat_core[2*p +: 2] <= 2'b01;
@@ -223,6 +229,10 @@ module spi4rx_portfifo
     // Clock gate check
     assert property (@(posedge clk_free) disable iff (!rst_n)
       clk_en || (fill_next == fill[p] && head_next == head[p]));
+
+    // The status logic's eligible term equals the eligible flag
+    assert property (@(posedge clk_free) disable iff (!rst_n)
+      stat_eligible == eligible[p]);
   end
 
   // --------------------------------------------------------------------------
