@@ -115,21 +115,9 @@ $(BUILD)/6_1_grt.odb: $(BUILD)/5_cts.odb flow/global_route.tcl flow/antenna.tcl 
 	$(call stage,$(TIMED) $(OPENROAD) flow/global_route.tcl,6_1_grt)
 	@cat $(BUILD)/reports/6_1_grt.txt
 
-# With PATCH_FROM naming the build folder of a layout routed before the
-# status rule of a54bfe3 (R12's, made at 36cd1ec), the route stage takes
-# that layout's ECO database instead, copies the status flops' new fan-in
-# cones from this synthesis into it, and routes them. The build folder must
-# hold that layout's earlier stages (a copy of the folder).
-ifdef PATCH_FROM
-$(BUILD)/6_2_route.odb: $(PATCH_FROM)/6_3_eco.odb $(BUILD)/1_synth.v flow/eco_status_route.tcl flow/eco_status.tcl \
-        flow/eco_status_cone.py flow/eco_nets.py flow/eco_route.tcl flow/settings.tcl flow/procedures.tcl
-	$(call stage,$(TIMED) env PATCH_FROM=$(PATCH_FROM) tclsh flow/eco_status_route.tcl,6_2_route)
-	@cat $(BUILD)/reports/6_2_route.txt
-else
 $(BUILD)/6_2_route.odb: $(BUILD)/6_1_grt.odb flow/route.tcl flow/antenna.tcl flow/clock_balance.tcl flow/settings.tcl flow/procedures.tcl
 	$(call stage,$(TIMED) $(OPENROAD) flow/route.tcl,6_2_route)
 	@cat $(BUILD)/reports/6_2_route.txt
-endif
 
 # Two detailed routes of the global-route database, each stopped after
 # iteration REPEAT_ITERATIONS (counted from 0), and their comparison of the

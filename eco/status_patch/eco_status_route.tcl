@@ -1,6 +1,11 @@
 # ============================================================================
 # eco_status_route.tcl    status patch of a routed layout, routed
 # ============================================================================
+#
+# Not part of the build or of CI, and not run at this commit: this status
+# patch of a layout routed before commit a54bfe3 is kept for reference. It
+# runs at commit 09db44d, from flow/, where the route stage of the Makefile
+# called it when PATCH_FROM was given (run R14).
 
 source flow/settings.tcl
 

@@ -1,6 +1,11 @@
 # ============================================================================
 # eco_status_cone.py    fan-in cones of the status flops
 # ============================================================================
+#
+# Not part of the build or of CI, and not run at this commit: this status
+# patch of a layout routed before commit a54bfe3 is kept for reference. It
+# runs at commit 09db44d, from flow/, where the route stage of the Makefile
+# called it when PATCH_FROM was given (run R14).
 
 # Reads a synthesized netlist and writes, for the 16 stat_core flops, the
 # combinational cells between their D pins and the flops or ports that feed

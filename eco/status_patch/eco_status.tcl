@@ -1,6 +1,11 @@
 # ============================================================================
 # eco_status.tcl    status logic patch on a routed database
 # ============================================================================
+#
+# Not part of the build or of CI, and not run at this commit: this status
+# patch of a layout routed before commit a54bfe3 is kept for reference. It
+# runs at commit 09db44d, from flow/, where the route stage of the Makefile
+# called it when PATCH_FROM was given (run R14).
 
 # Copies the fan-in cones of the 16 stat_core flops from a synthesized
 # netlist (flow/eco_status_cone.py) into a routed database, drives the head
