@@ -616,15 +616,10 @@ second round when the result is not clean. On R4's first-round change of 24
 cells the route took 561 s at four threads and changed no other net (run
 E4).
 
-A change of the RTL that touches only the next state of a few registers
-can be made on a routed layout. With PATCH_FROM naming the build folder of
-that layout, the route stage copies the fan-in cones of the status flops
-from the new synthesis into the layout's ECO database, with each port's
-cells on an 8 um grid at its fill and fifo_eligible registers, removes the
-old logic that is left without loads, and routes the touched nets and the
-signal nets within 1 um of the new cells. Clock nets keep their wires
-unless a violation that remains names them. The ECO stage then repairs the
-patch like any route.
+The build routes only the global-route database. A status patch that
+copied the status flops' new fan-in cones into a layout routed before
+commit a54bfe3 ran in the route stage at commit 09db44d (run R14); its
+scripts are kept in eco/status_patch, outside the build and CI.
 
 Two kinds of buffer are placed by script ahead of any repair:
 

@@ -91,6 +91,8 @@ R12   36cd1ec   sign-off      +0.057 ns    0.000 ns     +0.052 ns   0          0
 F3    420dd43   ECO, final    +0.106 ns    0.000 ns     +0.044 ns   -          -       -            -            R14 record
 R13   a54bfe3   global route  -0.776 ns    -20.8 ns     +0.036 ns   0          (none)  -            -            R14 record
 R14   09db44d   ECO, round 1  -6.769 ns    -26.135 ns   +0.052 ns   -          0       -            -            R14 record
+V1    1b6cb3f   global route  -0.786 ns    (stopped)    +0.051 ns   0          (none)  -            -            R15 record
+R15   5abdf36   ECO, round 1  -0.226 ns    -1.748 ns    +0.004 ns   0          0       -            -            R15 record
 ===== ========= ============= ============ ============ =========== ========== ======= ============ ============ ========================
 
 The cell area counts standard cells without taps and fill, and the design
@@ -225,3 +227,12 @@ PATCH_FROM=<R12's build folder>`` from a clean clone of 09db44d in a copy
 of R12's build folder, whose figures are those of the ECO stage's first
 extraction of the patched route (hold at ff); its ECO had not ended when
 the table was written (runs/r14_status_patch.rst).
+V1 is ``make grt NUM_THREADS=7`` in a clean clone of 1b6cb3f (the RTL of
+a54bfe3), run beside R15 and stopped in its global-route stage after the
+stage's first report lines, whose figures are before the antennas (hold at
+ff); they equal R13's at 12 threads. R15 is ``make signoff
+SIGNOFF_FLAGS=--record NUM_THREADS=12`` from a clean clone of 5abdf36,
+whose stages up to the global route ran by ``make grt NUM_THREADS=7`` in
+the same clone. Its figures are those of the ECO stage's first extraction
+(hold at ff), and its ECO stopped on the stage's own guard in round 1
+(runs/r15_closing.rst).

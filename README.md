@@ -24,37 +24,29 @@ coloured by unit, is in runs/placed.png.
 The block is not signed off. The RTL of this commit gives a port code 10
 only while the port is eligible (commit a54bfe3, interface specification,
 sections 2.6, 3 and 6.1), so that a sender that respects stat_fifo can
-finish every packet that it has started at any LEVELS value, and no layout
-of this RTL has been closed yet. The last layout that passed sign-off is
-release 1.3's, run R12, of the RTL before a54bfe3, whose port FIFO hangs
-such a sender at a SATISFIED_LEVEL of 0 or 1. Its views, figures and
-picture are those given below, and they do not carry the new status rule.
+finish every packet that it has started at any LEVELS value. The status
+logic takes its eligible term from the registered fill and packet counts
+(commit 5abdf36), so that the eligible flags, which close the scheduler's
+read loop, drive no status logic. No layout of this RTL has passed
+sign-off yet. The last layout that did is release 1.3's, run R12 (commits
+17fde55 and 36cd1ec), of the RTL before a54bfe3, whose port FIFO hangs such
+a sender at a SATISFIED_LEVEL of 0 or 1. The views, figures, pin order,
+picture and runs/signoff.csv given here are R12's and do not carry the new
+status rule.
 
-Two layouts of the new RTL were started, as recorded in
-runs/r14_status_patch.rst:
-
-- R13, `make signoff SIGNOFF_FLAGS=--record NUM_THREADS=12` from a clean
-  clone of a54bfe3, missed setup by 0.776 ns at ss at the end of its
-  global-route stage, on the fifo_eligible paths of the port FIFO, with
-  the latest core_clk sink at 3.562 ns on the stage's estimate (R12: +0.158
-  and 3.505 ns). It was stopped at the start of its detailed route
-  (runs/r13_global_route.txt).
-- R14 is R12's routed layout with the new status logic copied into it:
-  `make signoff SIGNOFF_FLAGS=--record NUM_THREADS=12 PATCH_FROM=<R12's
-  build folder>` from a clean clone of 09db44d in a copy of R12's build
-  folder. Its route stage copied the fan-in cones of the 16 stat_core flops
-  (283 cells) into R12's ECO database, removed the 257 cells of the old
-  logic and routed the change to no violation. Extracted before the ECO,
-  it read setup -6.769 ns at ss on the copied cones, 463 slew misses, and
-  core_clk at 3.547 ns with a spread of 0.506 ns, 10 ps later than R12's
-  sign-off figures. The first ECO round's repair took setup to +0.057 ns
-  on its estimate with 4 slew misses left. The ECO, sign-off and own
-  checks of R14 had not finished when this commit was made, so R14 has no
-  verdict here.
-
-The tree of R14's patched route is later than R12's 3.537 ns at ss, so
-R14 can at best match release 1.3 on the core_clk insertion, which stays
-listed against the 3.5 ns target in signoff/pending.
+Run R15, `make signoff SIGNOFF_FLAGS=--record NUM_THREADS=12` from a clean
+clone of 5abdf36 (runs/r15_closing.rst), is the furthest layout of this
+RTL. Its global-route stage ended with setup +0.224 ns at ss after repair
+and -0.025 ns after the antennas, and with the latest core_clk sink at
+3.464 ns and a spread of 0.257 ns on the stage's estimate (R12: +0.158 ns,
+3.505 and 0.287 ns). Its detailed route ended with no violation and one
+antenna violation left to the ECO. Extracted before the ECO, it read setup
+-0.226 ns at ss, hold +0.004 ns at ff, ten slew misses and core_clk at
+3.541 ns with a spread of 0.470 ns (R12: 3.642 and 0.567 ns). The ECO's
+first clock repair moved the latest sink to 3.505 ns and the spread to
+0.471 ns on its estimate, and the stage's guard, which fails a round that
+makes the tree later or wider to the picosecond, stopped the stage there.
+R15 has no ECO end, sign-off or verdict.
 
 Release 1.3's closing run R12 is `make signoff SIGNOFF_FLAGS=--record
 NUM_THREADS=12` from a clean clone of 17fde55, with its ECO and sign-off at
@@ -125,13 +117,11 @@ power 155.4 mW (R11: 147.6 mW).
 | test=status_low_levels: LEVELS 0x00000101 with one entry of an open packet on port 0, then 0x00000101, 0x00000000 and the reset value written while a sender that respects stat_fifo has packets open on six ports; every packet must close within 2,000 spi_rx_clk cycles with nothing dropped | 85a32db | fails on release 1.3's port FIFO (port 0 shows 10 with one entry) and on a port FIFO that shows 10 from one entry of an open packet (design review row E1); passes on a54bfe3 |
 | Interface specification, sections 2.6, 3 and 6.1: code 10 only while the port is eligible, at any LEVELS value | 85a32db, 0d91cde | design review, section 16 (rows E1 to E3) |
 | ECO: the stage reports the core_clk tree at ss on each extraction against the one before, and fails when its final extraction is later or wider than the one before its first round, or over 0.6 ns of spread; `make eco-clock-check-fails` (a CI step) shows it failing on R11's ECO | 420dd43 | on R11's ECO, 3.766 and 0.638 ns before and 3.928 and 0.800 ns at the end (the stage's own extraction of R11's final database, run F3): fails on all three counts (runs/f3_eco_clock_check.txt) |
-| Status patch of a routed layout (`PATCH_FROM`): the route stage copies the stat_core flops' new fan-in cones from the synthesis into a layout routed before a54bfe3, removes the old logic and routes the change | d01f3b6, cf4177f, e3cec21, 09db44d | R14: 283 cells copied, 257 cells and 4 diodes removed (runs/r14_status_patch.rst) |
+| Status patch of a routed layout: the route stage copied the stat_core flops' new fan-in cones from the synthesis into a layout routed before a54bfe3, removed the old logic and routed the change (run R14); out of the build since c6b06d7, its scripts kept in eco/status_patch | d01f3b6 to 09db44d, c6b06d7 | R14: 283 cells copied, 257 cells and 4 diodes removed (runs/r14_status_patch.rst) |
+| The status logic's eligible term comes from the registered fill and packet counts (fill >= 2 or packets != 0), asserted equal to the eligible flag at every core_clk edge, so that the flags drive only the scheduler | 5abdf36 | bench 18 of 18, coverage and mutants pass; the assertion fails the bench with the term mutated to fill >= 2; global route of R15 at setup +0.224 ns at ss after repair, against -0.786 ns for a54bfe3's RTL (R13, and V1 at 7 threads) |
 
-A layout of this RTL made from R12's needs the status patch
-(flow/eco_status.tcl, flow/eco_status_cone.py and
-flow/eco_status_route.tcl), which runs in the build when `PATCH_FROM` is
-given. No other ECO patch or metal change of an earlier release is needed,
-and none stands in the tree.
+No ECO patch or metal change stands in the build. The status patch's
+scripts (eco/status_patch) run at commit 09db44d, from flow/.
 
 ## Earlier releases
 
@@ -161,33 +151,41 @@ wrote the same DEF, trial K1 and R10 the same global-route DEF, trial H6
 (10 threads, with the code before the review of design review section 15)
 and R12 the same figures through the first global-route balancing, and two
 detailed routes of R6's global-route database (D1, D2, 12 threads) the
-same counts and wires. R12 ran its stages up to the detailed route at
-17fde55 and its ECO and sign-off at 36cd1ec in the same clone, since its
-ECO starts at 17fde55 to 58bfee0 stopped (runs/r12_closing.rst). The flow
-scripts after 36cd1ec differ from those only in comments, so a
-rebuild of the current commit with NUM_THREADS=12 on a machine of this
-kind should give R12's layout, and sign-off's record check compares it
-with R12's figures in runs/signoff.csv. R12's ECO and later stages have
-not been run twice. On another processor or at another thread count the
-router was not tried, and the route may part after the global route, as
-R6's rebuild and R9 did. The record check then fails until the rebuild is
-recorded anew (`SIGNOFF_FLAGS=--record`).
+same counts and wires. R12's ECO and later stages have not been run
+twice. On another processor or at another thread count the router was not
+tried, and the route may part after the global route, as R6's rebuild and
+R9 did.
 
-A layout made with the status patch is rebuilt in two steps: `make eco
-NUM_THREADS=12` in a clean clone of 36cd1ec gives R12's folder (R12's
-stages up to the route ran at 17fde55, whose flow differs from 36cd1ec's
-only in flow/eco.tcl), and `make signoff NUM_THREADS=12
-PATCH_FROM=<that folder>` at this commit, in a copy of that folder, gives
-the patched layout. make synth at 09db44d gives the same netlist byte for
-byte as R13's synthesis, from which the patch takes its cones.
+The RTL of this commit is not R12's, so a rebuild of it follows R15,
+not R12, and sign-off's record check, which compares with R12's
+figures in runs/signoff.csv, fails until the run is recorded anew
+(`SIGNOFF_FLAGS=--record`). R12's layout is rebuilt from a clean clone of
+17fde55, with its ECO and sign-off at 36cd1ec (runs/r12_closing.rst).
+
+R15 ran its stages up to the global route at 7 threads and its route at
+12. Beside it, V1 (the RTL of a54bfe3, 7 threads) gave R13's global-route
+figures (12 threads) to the digit, so those stages did not depend on the
+thread count there. The flow of this commit differs from R15's (5abdf36)
+only in the Makefile's route rule, which lost the PATCH_FROM branch, and
+in comments.
 
 ## What is open
 
-- Release 1.4: no layout of this RTL has passed sign-off. R14 (the status
-  patch of R12's layout) had not finished its ECO stage when this commit
-  was made, and R13 (a new full run) was stopped with setup -0.776 ns at
-  ss at the end of its global-route stage. The hand-off views, pin order,
-  picture and runs/signoff.csv are still R12's, of the RTL before a54bfe3.
+- Release 1.4: no layout of this RTL has passed sign-off. R15's ECO
+  stopped on its own guard in round 1: the clock repair moved the latest
+  core_clk sink from 3.541 to 3.505 ns at ss, but the spread went from
+  0.470 to 0.471 ns, on the round's estimate. A diagnostic start of the
+  same round, with the earliest and latest leaves reported (not
+  committed), showed why: of the leaves whose far delay cells moved and whose
+  delay cell ahead was taken out, ungated_leaf_8, 22 and 25 went from 3.517
+  to 3.541 ns to 3.034 to 3.075 ns, ungated_leaf_7 and 10 read 3.050 and
+  3.053 ns, and ungated_leaf_22 at 3.034 ns became the earliest sink, 0.037 ns before the earliest one of the route
+  (cg_egress_leaf_45, 3.071 ns). The repair takes out each such leaf's
+  delay cell on the assumption, stated in flow/eco.tcl, that the moved
+  cell's new run leaves the leaf no earlier, and does not time the leaf;
+  here the leaves came out up to 0.48 ns earlier. A repair that times each
+  leaf before it takes a delay cell out was not written or tried. The hand-off views, pin order, picture and
+  runs/signoff.csv are still R12's, of the RTL before a54bfe3.
 - core_clk insertion at ss: 3.537 ns in R12 against the 3.5 ns target,
   listed in signoff/pending, and 0.143 ns earlier than release 1.1's listed
   3.680 ns. The insertion is a listed miss after five attempts (R2's tree;
@@ -205,13 +203,6 @@ byte as R13's synthesis, from which the patch takes its cones.
   round one more ungated root part and one cg_stats root part read 0.80 to
   0.90 ns at ss, and the latest sink went from 3.642 to 3.676 ns, which the
   second round mended.
-- The status patch places each port's copied cones on a grid at its fill
-  registers and leaves the long nets to the level registers and the heads
-  to the ECO stage, which on R14's patched route repaired 463 slew misses
-  and -6.769 ns of setup in its first round. The patch's route kept the
-  clock nets but the tree still read 10 ps later than R12's at ss
-  (3.547 ns), from the route's changes around them; which nets moved it was
-  not traced.
 - Long root nets of the ungated tree: the roots stand at the centre and
   their loads west of the SRAMs, so those nets run 1.4 to 1.6 mm round the
   macros, much of it on met1, and they are the slow nets that the ECO
@@ -285,14 +276,13 @@ sky130_fd_sc_hd and sky130_sram_macros is read from `$PDK_ROOT`.
 | `make synth floorplan pdn global place` | the flow stage by stage, into build/spi4rx/ |
 | `make cts` | the clock tree stage |
 | `make grt route eco finish gds` | global route with repair, balancing and antenna repair on its parasitics, detailed route, repair on extracted parasitics (clock nets included) with a new route, fill and final netlists, GDS |
-| `make views-out RUN=R14` | hand-off views from the final database into build/spi4rx/handoff/ (with `ROUTED=<folder>` from the routed folder of another checkout, which is taken as it stands, so that a fresh clone does not run the flow first): GDS, netlists with and without power pins, abstract LEF, SPEF per corner (the kit's max, nom and min rules), Liberty models and standalone SDC for func and shift at ss, tt and ff, the models' port slacks against flat timing (check/model_vs_flat.txt), and a read-back of every view (check/readback.txt, also `make views-readback`) |
-| `make pin-order RUN=R14` | the pin order of the final database (also with `ROUTED`), written to doc/pin_order.txt (a generated file) |
+| `make views-out RUN=<run>` | hand-off views from the final database into build/spi4rx/handoff/ (with `ROUTED=<folder>` from the routed folder of another checkout, which is taken as it stands, so that a fresh clone does not run the flow first): GDS, netlists with and without power pins, abstract LEF, SPEF per corner (the kit's max, nom and min rules), Liberty models and standalone SDC for func and shift at ss, tt and ff, the models' port slacks against flat timing (check/model_vs_flat.txt), and a read-back of every view (check/readback.txt, also `make views-readback`) |
+| `make pin-order RUN=<run>` | the pin order of the final database (also with `ROUTED`), written to doc/pin_order.txt (a generated file) |
 | `make cell-area` | cell area of the final database by class (synthesized, clock tree, repair buffers, diodes and the rest) |
 | `make checks` | the project's own checks: clock targets, clock slew, utilization, scan shift, four-state |
 | `make signoff` | the layout to GDS, the whole `signoff run`, then the own checks on the final database; fails when any fails; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make early`, `make check-floorplan`, `make check-clocks`, `make check-clock-slew`, `make check-utilization` | checks of the placed database and of the clock tree; each own check has a `-fails` target that shows it failing on a bad input |
 | `make eco-clock-check-fails` | the ECO stage's core_clk check on R11's ECO (runs/r11_eco_extractions.txt), which it must fail |
-| `make signoff PATCH_FROM=<folder>` | the status patch: the route stage takes the ECO database of the layout in `<folder>` (routed before a54bfe3) and copies the new status logic into it, in a build folder that is a copy of `<folder>`; the later stages run as usual |
 | `make four-state`, `make scan-shift` | the four-state reset check of the RTL and the scan shift simulation of the netlist |
 | `make picture`, `make picture-routed` | the layout picture of the placed design, coloured by unit, and of the final GDS |
 | `make route-repeat` | two detailed routes of the global-route database at the flow's thread count, stopped after iteration `REPEAT_ITERATIONS` (3), and the comparison of their violation counts and of every net's wires (build/spi4rx/repeat/compare.txt) |
