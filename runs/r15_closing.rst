@@ -114,6 +114,15 @@ cells took 0.46 to 0.48 ns off those leaves, so taking their delay cells
 out overshot. The latest sink after the repair is cg_fifo_leaf_283 at
 3.505 ns.
 
+A second diagnostic start, the same but with the leaves' delay cells left
+in (not committed), read the latest sink at 3.505 ns and the spread at
+0.434 ns after the clock repair: the moved leaves landed between the
+earliest sink, still cg_egress_leaf_45 at 3.071 ns, and cg_fifo_leaf_283,
+so the guard held. It was stopped in the round's repair, before any route.
+In R12 the same moves without taking the delay cells out had made the tree
+later (3.642 to 3.649 ns, runs/r12_closing.rst), so neither rule serves
+both layouts; the leaves need timing before a delay cell is taken out.
+
 The stage's first start was made by ``make signoff``, which stopped with
 "eco: the repair of round1 failed". The script that ran the run then
 called ``make views-out`` and ``make pin-order``, whose rules started the
@@ -127,7 +136,8 @@ Not run
 - The ECO stage did not get past round 1, so R15 has no finish, GDS,
   sign-off run, own checks, hand-off views, pin order or picture.
 - A clock repair that times each leaf before it takes a delay cell out was
-  not written or tried, and no ECO round was routed on R15.
+  not written or tried, and no ECO round was routed on R15. The second
+  diagnostic start was stopped before its repair ended.
 - R15's route was not run twice.
 - The flow files of the commit handed over differ from 5abdf36's only in
   the Makefile's route rule, which no longer has the PATCH_FROM branch of

@@ -183,8 +183,13 @@ in comments.
   (cg_egress_leaf_45, 3.071 ns). The repair takes out each such leaf's
   delay cell on the assumption, stated in flow/eco.tcl, that the moved
   cell's new run leaves the leaf no earlier, and does not time the leaf;
-  here the leaves came out up to 0.48 ns earlier. A repair that times each
-  leaf before it takes a delay cell out was not written or tried. The hand-off views, pin order, picture and
+  here the leaves came out up to 0.48 ns earlier. A second diagnostic
+  start with the delay cells left in (not committed) read the latest sink
+  at 3.505 ns and the spread at 0.434 ns after the clock repair, so the
+  guard held; it was stopped in its repair, unrouted. R12's ECO had needed
+  the delay cells out (without it its tree came out later), so a repair
+  that times each leaf before it takes a delay cell out is needed; it was
+  not written or tried. The hand-off views, pin order, picture and
   runs/signoff.csv are still R12's, of the RTL before a54bfe3.
 - core_clk insertion at ss: 3.537 ns in R12 against the 3.5 ns target,
   listed in signoff/pending, and 0.143 ns earlier than release 1.1's listed
