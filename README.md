@@ -263,6 +263,7 @@ in comments.
 | tb/, model/ | testbench and its reference model; Murphi models |
 | constraints/ | SDC by mode (func, shift) |
 | flow/ | Yosys and OpenROAD scripts, one per stage |
+| eco/ | scripts of the status patch of a routed layout, outside the build and CI (they run at 09db44d) |
 | signoff/ | sign-off configuration and the locked limits |
 | runs/ | run table, run records, report excerpts and the layout picture |
 
