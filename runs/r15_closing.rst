@@ -25,8 +25,10 @@ ns at ss on the fifo_eligible and fifo_eligible_after flops of the port
 FIFO (runs/r13_global_route.txt). a54bfe3 made each port's eligible flag
 drive its status flops as well as the scheduler. The flag closes the
 scheduler's read loop (eligible, the scheduler's choice of port, the read,
-the next fill and packet counts, eligible again), and its new loads pull it
-towards the status logic. Commit 5abdf36 takes the status logic's eligible
+the next fill and packet counts, eligible again), so new loads on it can
+pull it away from that loop; the flags' placement in the two runs was not
+compared, so this cause is inferred from the two runs' figures below, one
+pair of runs, and not measured. Commit 5abdf36 takes the status logic's eligible
 term from the registered counts instead (fill >= 2 or packets != 0), which
 equals the flag in every cycle, since both are registered from the same
 next counts on the same clock and reset to the same value. An assertion in
