@@ -114,6 +114,27 @@
     end
   endtask
 
+  // A DIP-4 error or a loss of sync ends every open packet bad at once
+  // (Interface, sections 2.3 and 2.4). With traffic paused after it and
+  // egr_ready high, each packet that must leave has left egress within
+  // ENDED_WITHIN core_clk cycles, without a later burst on its port. The
+  // bound covers the 512 entries of the eight full port FIFOs at one entry
+  // per cycle, with the 30-cycle write and the 12-cycle egress latency of
+  // section 4.2, rounded up.
+  localparam int ENDED_WITHIN = 1000;
+
+  task automatic expect_ended(string where);
+    ready_mode_t was;
+    was        = ready_mode;
+    ready_mode = READY_HIGH;
+    wait_core(ENDED_WITHIN);
+    for (int p = 0; p < 8; p++)
+      if (board.strict_left(p) != 0)
+        fail($sformatf("%s: port %0d has %0d packets that have not left egress %0d core_clk cycles after the error",
+                       where, p, board.strict_left(p), ENDED_WITHIN));
+    ready_mode = was;
+  endtask
+
   task automatic test_errors();
     byte unsigned data[$];
     longint       losses;
@@ -134,6 +155,7 @@
       sender.script_burst(lane, 1'b1, data, 16'h1 << (lane % 4));
       sender.script_close(EOPS_TWO);
       wait_script();
+      expect_ended($sformatf("bad control word at lane %0d", lane));
       resume_traffic(300);
     end
 
@@ -146,6 +168,7 @@
         sender.push_data(sender.random.next_word(), (i == 0) ? 16'h0100 << lane : 16'h0);
       sender.script_close(EOPS_TWO);
       wait_script();
+      expect_ended($sformatf("bad data word at lane %0d", lane));
       resume_traffic(300);
     end
 
@@ -157,6 +180,7 @@
     sender.random_bytes(37, data);
     sender.script_packet(6, data, 16, 1'b1);
     wait_script();
+    expect_ended("corrupted address");
     resume_traffic(300);
 
     // Protocol error cases
@@ -185,6 +209,7 @@
     sender.push_idle(4);
     wait_script();
     if (receiver.sync_losses.low != losses + 1) fail("model sync losses not as scripted");
+    expect_ended("loss of sync");
     wait_sync();
     resume_traffic(500);
 
@@ -197,6 +222,7 @@
     sender.script_close(EOPS_TWO);
     sender.push_idle(200 * 8);
     wait_script();
+    expect_ended("bad code before a last burst");
     resume_traffic(1500);
   endtask
 
