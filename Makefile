@@ -28,7 +28,7 @@ define stage
 	    echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/reports/runtime.txt
 endef
 
-.PHONY: synth floorplan pdn global place picture early check-floorplan check-floorplan-fails eco-clock-check-fails \
+.PHONY: synth floorplan pdn global place picture early check-floorplan check-floorplan-fails eco-clock-check-fails trim-estimate \
         cts check-clocks check-clocks-fails route finish ci model bench always
 
 # ----------------------------------------------------------------------------
@@ -292,6 +292,13 @@ check-floorplan-fails: $(PLACED)
 	    > $(BUILD)/bad/check_floorplan.log 2>&1
 	grep -q "^FAIL  orientation" $(BUILD)/bad/check_floorplan.log
 	@echo "check-floorplan-fails: the check failed on the bad settings, as it must"
+
+# The ECO's estimate of a leaf without its last delay cell, against the
+# leaf timed again, on the tree database (a measurement for the trim margin)
+trim-estimate: $(BUILD)/5_cts.odb
+	DESIGN_DB=$(BUILD)/5_cts.odb $(OPENROAD) flow/trim_estimate.tcl > $(BUILD)/reports/trim_estimate.log 2>&1 \
+	    || { tail -20 $(BUILD)/reports/trim_estimate.log; exit 1; }
+	grep "^trim" $(BUILD)/reports/trim_estimate.log | tee $(BUILD)/reports/trim_estimate.txt
 
 # The ECO stage's core_clk check on R11's ECO as it ran, which it must fail
 eco-clock-check-fails:

@@ -581,17 +581,19 @@ set clock_min_move 200.0
 # A clock net that misses its slew or capacitance limit gets a larger
 # driver of the clkbuf family. Where the driver is already a clkbuf_16, the
 # balancing delay cells among its loads whose input misses the limit and
-# that lie more than clock_min_move along the route move halfway along it,
-# and their leaves lose the delay cell next to them. A net without such
-# loads gets clkbuf_16s beside its driver, driven from the same input, that
-# take the parts of the loads farther from it. Neither adds a stage ahead of
-# the loads, where a buffer in series would make them later. Returns each
-# split as its near net, far net and buffer. Every net that it leaves is
-# named in the report with the reason.
+# that lie more than clock_min_move along the route move halfway along it.
+# A net without such loads gets clkbuf_16s beside its driver, driven from
+# the same input, that take the parts of the loads farther from it. Neither
+# adds a stage ahead of the loads, where a buffer in series would make them
+# later. Returns the splits, each as its near net, far net and buffer, and
+# the leaves whose delay cells moved, each as the leaf and the moved cell,
+# which trim_moved_leaves then times. Every net that it leaves is named in
+# the report with the reason.
 proc repair_clock_misses {label misses} {
     global clock_sizes clock_min_move round
     set block [ord::get_db_block]
     set splits {}
+    set moved_leaves {}
     dict for {name miss} $misses {
         set net [dict get $miss net]
         set text [format "%-8s clock %s %s %.3f ns at %s (%s, limit %.3f)" $label $name [dict get $miss kind] \
@@ -681,16 +683,8 @@ proc repair_clock_misses {label misses} {
             if {$taken} {
                 eco_report [format "%s, %d diodes moved with %s" $text $taken [$load getName]]
             }
-
-            # The moved cell's new run to the rest of its chain makes the
-            # leaf no earlier, so the leaf loses the delay cell next to it
             if {[regexp {^(.*_leaf_\d+)_} [$load getName] -> leaf_name]} {
-                set leaf [$block findInst $leaf_name]
-                set last [expr {$leaf eq "NULL" ? "NULL" : [leaf_delay $leaf]}]
-                if {$last ne "NULL" && $last ne $load} {
-                    eco_report [format "%s, %s taken out ahead of %s" $text [$last getName] $leaf_name]
-                    remove_leaf_delay $leaf $last
-                }
+                lappend moved_leaves [list $leaf_name [$load getName]]
             }
         }
         if {$moved} {
@@ -730,7 +724,60 @@ proc repair_clock_misses {label misses} {
             lappend splits [list $net $far $buffer [dict get $miss limit]]
         }
     }
-    return $splits
+    return [list $splits $moved_leaves]
+}
+
+# A moved delay cell's new run can make its leaf later or earlier. Timed on
+# the estimate after the moves, a leaf whose latest sink the move made later
+# than before the round loses the delay cell next to it, unless that cell is
+# the moved one, or unless its earliest sink, less that cell's stage from
+# the cell's input to the leaf's input and less trim_margin, would come
+# before the earliest sink of the tree before the round (earliest_before),
+# since the spread would then grow. Without the cell the leaf takes a
+# sharper input slew, which this estimate leaves out: `make trim-estimate`
+# takes the cell out of 40 leaves of the tree database and times them
+# again (runs/r16_trim_estimate.txt). Every leaf is named in the report
+# with what was done and the figures. Returns the leaves that lost a delay
+# cell.
+set trim_margin 0.02
+proc trim_moved_leaves {label moved_leaves leaves_before earliest_before} {
+    global trim_margin
+    set block [ord::get_db_block]
+    lassign [sink_arrivals] - leaves_now
+    set trimmed {}
+    foreach entry $moved_leaves {
+        lassign $entry leaf_name moved_name
+        set text [format "%-8s clock %s, whose delay cell %s moved" $label $leaf_name $moved_name]
+        set leaf [$block findInst $leaf_name]
+        if {$leaf eq "NULL" || ![dict exists $leaves_before $leaf_name] || ![dict exists $leaves_now $leaf_name]} {
+            error "eco: $leaf_name, whose delay cell $moved_name moved, has no sink arrivals"
+        }
+        set was [format %.3f [tcl::mathfunc::max {*}[dict get $leaves_before $leaf_name]]]
+        set latest [format %.3f [tcl::mathfunc::max {*}[dict get $leaves_now $leaf_name]]]
+        set earliest [tcl::mathfunc::min {*}[dict get $leaves_now $leaf_name]]
+        if {$latest <= $was} {
+            eco_report "$text, keeps its delay cells: latest sink $latest ns, $was ns before the round"
+            continue
+        }
+        set last [leaf_delay $leaf]
+        if {$last eq "NULL" || [$last getName] eq $moved_name} {
+            eco_report "$text, latest sink $latest ns, $was ns before the round, keeps the moved cell next to it"
+            continue
+        }
+        set stage [expr {[get_property [sta::find_pin $leaf_name/A] arrival_max_rise] -
+                         [get_property [sta::find_pin [$last getName]/A] arrival_max_rise]}]
+        set expected [expr {$earliest - $stage}]
+        if {[format %.3f [expr {$expected - $trim_margin}]] < [format %.3f $earliest_before]} {
+            eco_report [format "%s, latest sink %s ns, %s ns before the round, keeps %s: without its %.3f ns the earliest sink would be about %.3f ns, less %.3f ns of margin before the tree's %.3f ns" \
+                $text $latest $was [$last getName] $stage $expected $trim_margin $earliest_before]
+            continue
+        }
+        eco_report [format "%s, latest sink %s ns, %s ns before the round, %s taken out (%.3f ns), earliest sink then about %.3f ns" \
+            $text $latest $was [$last getName] $stage $expected]
+        remove_leaf_delay $leaf $last
+        lappend trimmed $leaf_name
+    }
+    return $trimmed
 }
 
 # Slew of both halves of each split on a placement estimate with met1's
@@ -833,10 +880,12 @@ set clock_before [clock_figures]
 report_clock_figures $label before $clock_before
 set misses [clock_misses]
 set clock_changed {}
+set moved_leaves {}
 if {[dict size $misses]} {
+    lassign [sink_arrivals] - leaves_before
     set cells_clock [snapshot]
     global_route -start_incremental
-    set splits [repair_clock_misses $label $misses]
+    lassign [repair_clock_misses $label $misses] splits moved_leaves
     set clock_changed [changed_cells $cells_clock]
     if {[llength $clock_changed]} {
         legalize_changed $cells_clock
@@ -858,6 +907,22 @@ if {[llength $clock_changed]} {
     set latest [figures ${label}_clock]
     set clock_after [clock_figures]
     report_clock_figures $label after $clock_after
+
+    # Leaves of moved delay cells, timed on that estimate
+    if {[llength $moved_leaves]} {
+        global_route -start_incremental
+        set trimmed [trim_moved_leaves $label $moved_leaves $leaves_before \
+            [expr {[dict get $clock_before latest] - [dict get $clock_before spread]}]]
+        global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/6_3_eco_${label}_trim_congestion.rpt
+        puts "eco $label clock: [llength $trimmed] of [llength $moved_leaves] leaves of moved delay cells lost a delay cell"
+        if {[llength $trimmed]} {
+            set nets [nets_of [changed_nets $nets_before] [changed_cells $cells_before]]
+            merge_estimates $label ${label}_trim $nets $nets_before $cells_before
+            set latest [figures ${label}_trim]
+            set clock_after [clock_figures]
+            report_clock_figures $label trimmed $clock_after
+        }
+    }
     compare_clock_figures $label after $clock_before $clock_after $latest
     dict for {name miss} [clock_misses] {
         eco_report [format "%-8s clock %s still misses after its repair: %s %.3f ns at %s (%s), on the global route's estimate" \
