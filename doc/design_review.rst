@@ -885,3 +885,44 @@ E3   low      The first text of the change said that a port    Section 2.6 says 
               packet, or a zero-byte bad ending alone, shows   high
               10 while egress sends nothing
 ==== ======== ================================================ ============================================== ===================================
+
+17. Review of the ECO's leaf trim
+=================================
+
+The ECO's clock repair now times the leaves of its moved delay cells on the
+round's estimate before it takes a delay cell out of any of them (plan,
+section 6.4). The change was read against flow/eco.tcl and the balancing
+procedures, and worked through in scratch OpenROAD sessions on a copy of
+R16's tree database with placement parasitics: a spi_rx_clk leaf, two moved
+cells on one chain in either order, a three-cell chain, a leaf split in
+parallel before the trim, and a chain whose first cell was moved halfway
+along its path before twelve leaves were trimmed (those came out 2 ps
+earlier to 29 ps later than estimated). No ECO stage, global route or
+extraction was run for the review. The findings are given in the following
+table.
+
+==== ======== ================================================ ============================================== ===================================
+ID   Severity Failing case                                     Fix                                            Covered by
+==== ======== ================================================ ============================================== ===================================
+B9   high     Found in run R15's ECO: the moves of four delay  A leaf loses the delay cell next to it only    not yet shown: run R16's ECO is
+              cells made their leaves earlier, and taking out  where the move made it later and its earliest  the first to run it
+              the cell next to each leaf put them 0.45 to 0.48 sink, less that cell's stage and 20 ps, stays
+              ns earlier still (ungated_leaf_8, 3.541 to 3.068 no earlier than before the round
+              ns), so the spread of the latest arrivals grew
+              from 0.470 to 0.471 ns and the round's guard
+              stopped the stage, as it must
+B10  medium   A spi_rx_clk leaf was held against the earliest  Each leaf is held against the earliest sink    the review's probe
+              core_clk sink (3.223 ns, against its own 1.845   of its own clock before the round              (spi_rx_clk_leaf_100 now held at
+              ns), so it could never lose a cell, and nothing                                                 1.845 ns)
+              held the spi_rx_clk spread
+B11  medium   Two moved cells on one chain: each entry took a  Each leaf is taken once, and keeps the cell    the review's probe (both orders on
+              cell out on the arrivals from before either      next to it when any cell moved in the round    a two-cell chain keep both cells)
+              removal, and the second could take out the       is that cell
+              moved cell itself (a three-cell chain came out
+              at 2.865 ns against 3.041 ns estimated)
+B12  medium   A leaf whose input net also drives a parallel    The cell next to the leaf stays when its net   the review's probe
+              split buffer: taking out the cell next to the    has loads besides the leaf and antenna diodes  (cg_lookup_leaf_42 after a split)
+              leaf destroys that net, and odb stops on the
+              split's dont_touch buffer (ODB-0370)
+==== ======== ================================================ ============================================== ===================================
+

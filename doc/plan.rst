@@ -579,9 +579,15 @@ the next size up. Where the driver is a clkbuf_16, each balancing delay
 cell among its loads whose input misses the limit and that lies more than
 200 um along the route moves to the vertex halfway along its routed path
 outside the macros, with the diodes nearest to it. There it drives the rest
-of the way to its leaf, and that leaf loses the delay cell next to it
-(about 0.2 ns), since the new run leaves it no earlier. A net
-without such loads is split
+of the way to its leaf. The new run can make the leaf later or earlier, so
+the leaves are timed again on the round's estimate. A leaf that came out
+later loses the delay cell next to it (about 0.2 ns), unless that cell
+moved in the round or also drives a split, or unless the leaf's earliest
+sink would then fall, with 20 ps of margin, before the earliest sink of its
+clock's tree before the round. The margin covers the sharper input slew
+that the leaf takes without the cell, which the estimate leaves out. On 40
+leaves of the tree database, with no cell moved, the leaves came out 4 to
+13 ps earlier than estimated (runs/r16_trim_estimate.txt). A net without such loads is split
 in parallel as at the end of the global-route stage (section 3.2). Neither
 adds a stage ahead of the loads, and the move adds no load to the net
 above, where each new buffer of a split adds one. A net that

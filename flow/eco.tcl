@@ -729,29 +729,36 @@ proc repair_clock_misses {label misses} {
 
 # A moved delay cell's new run can make its leaf later or earlier. Timed on
 # the estimate after the moves, a leaf whose latest sink the move made later
-# than before the round loses the delay cell next to it, unless that cell is
-# the moved one, or unless its earliest sink, less that cell's stage from
-# the cell's input to the leaf's input and less trim_margin, would come
-# before the earliest sink of the tree before the round (earliest_before),
-# since the spread would then grow. Without the cell the leaf takes a
-# sharper input slew, which this estimate leaves out: `make trim-estimate`
-# takes the cell out of 40 leaves of the tree database and times them
-# again (runs/r16_trim_estimate.txt). Every leaf is named in the report
-# with what was done and the figures. Returns the leaves that lost a delay
-# cell.
+# than before the round loses the delay cell next to it, unless that cell
+# moved in this round, or drives more than the leaf (a split), or unless the
+# leaf's earliest sink, less that cell's stage from the cell's input to the
+# leaf's input and less trim_margin, would come before the earliest sink of
+# the leaf's clock before the round (earliest_before, by clock), since its
+# spread would then grow. Without the cell the leaf takes a sharper input
+# slew, which this estimate leaves out: `make trim-estimate` takes the cell
+# out of 40 leaves of the tree database and times them again
+# (runs/r16_trim_estimate.txt). Each leaf is taken once, and is named in
+# the report with what was done and the figures. Returns the leaves that
+# lost a delay cell.
 set trim_margin 0.02
 proc trim_moved_leaves {label moved_leaves leaves_before earliest_before} {
     global trim_margin
     set block [ord::get_db_block]
-    lassign [sink_arrivals] - leaves_now
-    set trimmed {}
+    lassign [sink_arrivals] - leaves_now leaf_clocks
+    set moved_cells [dict create]
     foreach entry $moved_leaves {
-        lassign $entry leaf_name moved_name
-        set text [format "%-8s clock %s, whose delay cell %s moved" $label $leaf_name $moved_name]
+        dict lappend moved_cells [lindex $entry 0] [lindex $entry 1]
+    }
+    set all_moved [concat {*}[dict values $moved_cells]]
+    set trimmed {}
+    dict for {leaf_name moved_names} $moved_cells {
+        set text [format "%-8s clock %s, whose delay %s %s moved" $label $leaf_name \
+            [expr {[llength $moved_names] > 1 ? "cells" : "cell"}] [join $moved_names { and }]]
         set leaf [$block findInst $leaf_name]
         if {$leaf eq "NULL" || ![dict exists $leaves_before $leaf_name] || ![dict exists $leaves_now $leaf_name]} {
-            error "eco: $leaf_name, whose delay cell $moved_name moved, has no sink arrivals"
+            error "eco: $leaf_name, whose delay cell [join $moved_names { and }] moved, has no sink arrivals"
         }
+        set clock [dict get $leaf_clocks $leaf_name]
         set was [format %.3f [tcl::mathfunc::max {*}[dict get $leaves_before $leaf_name]]]
         set latest [format %.3f [tcl::mathfunc::max {*}[dict get $leaves_now $leaf_name]]]
         set earliest [tcl::mathfunc::min {*}[dict get $leaves_now $leaf_name]]
@@ -759,21 +766,34 @@ proc trim_moved_leaves {label moved_leaves leaves_before earliest_before} {
             eco_report "$text, keeps its delay cells: latest sink $latest ns, $was ns before the round"
             continue
         }
+        set text "$text, latest sink $latest ns, $was ns before the round"
         set last [leaf_delay $leaf]
-        if {$last eq "NULL" || [$last getName] eq $moved_name} {
-            eco_report "$text, latest sink $latest ns, $was ns before the round, keeps the moved cell next to it"
+        if {$last eq "NULL" || [$last getName] in $all_moved} {
+            eco_report "$text, keeps the cell next to it, which moved"
+            continue
+        }
+        set others 0
+        foreach iterm [[[$last findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getInst] ne $leaf &&
+                [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+                incr others
+            }
+        }
+        if {$others} {
+            eco_report "$text, keeps [$last getName], whose net has $others loads besides the leaf"
             continue
         }
         set stage [expr {[get_property [sta::find_pin $leaf_name/A] arrival_max_rise] -
                          [get_property [sta::find_pin [$last getName]/A] arrival_max_rise]}]
         set expected [expr {$earliest - $stage}]
-        if {[format %.3f [expr {$expected - $trim_margin}]] < [format %.3f $earliest_before]} {
-            eco_report [format "%s, latest sink %s ns, %s ns before the round, keeps %s: without its %.3f ns the earliest sink would be about %.3f ns, less %.3f ns of margin before the tree's %.3f ns" \
-                $text $latest $was [$last getName] $stage $expected $trim_margin $earliest_before]
+        set floor [dict get $earliest_before $clock]
+        if {[format %.3f [expr {$expected - $trim_margin}]] < [format %.3f $floor]} {
+            eco_report [format "%s, keeps %s: without its %.3f ns the earliest sink would be about %.3f ns, less %.3f ns of margin before the %s tree's %.3f ns" \
+                $text [$last getName] $stage $expected $trim_margin $clock $floor]
             continue
         }
-        eco_report [format "%s, latest sink %s ns, %s ns before the round, %s taken out (%.3f ns), earliest sink then about %.3f ns" \
-            $text $latest $was [$last getName] $stage $expected]
+        eco_report [format "%s, %s taken out (%.3f ns), earliest sink then about %.3f ns" \
+            $text [$last getName] $stage $expected]
         remove_leaf_delay $leaf $last
         lappend trimmed $leaf_name
     }
@@ -882,7 +902,15 @@ set misses [clock_misses]
 set clock_changed {}
 set moved_leaves {}
 if {[dict size $misses]} {
-    lassign [sink_arrivals] - leaves_before
+    lassign [sink_arrivals] - leaves_before leaf_clocks
+    set earliest_before [dict create]
+    dict for {leaf_name times} $leaves_before {
+        set clock [dict get $leaf_clocks $leaf_name]
+        set time [tcl::mathfunc::min {*}$times]
+        if {![dict exists $earliest_before $clock] || $time < [dict get $earliest_before $clock]} {
+            dict set earliest_before $clock $time
+        }
+    }
     set cells_clock [snapshot]
     global_route -start_incremental
     lassign [repair_clock_misses $label $misses] splits moved_leaves
@@ -911,8 +939,7 @@ if {[llength $clock_changed]} {
     # Leaves of moved delay cells, timed on that estimate
     if {[llength $moved_leaves]} {
         global_route -start_incremental
-        set trimmed [trim_moved_leaves $label $moved_leaves $leaves_before \
-            [expr {[dict get $clock_before latest] - [dict get $clock_before spread]}]]
+        set trimmed [trim_moved_leaves $label $moved_leaves $leaves_before $earliest_before]
         global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/6_3_eco_${label}_trim_congestion.rpt
         puts "eco $label clock: [llength $trimmed] of [llength $moved_leaves] leaves of moved delay cells lost a delay cell"
         if {[llength $trimmed]} {

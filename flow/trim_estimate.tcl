@@ -1,20 +1,6 @@
 # ============================================================================
-# trim_estimate.tcl    the ECO's estimate of a leaf without its last delay
-#                      cell, against the leaf timed again without it
+# trim_estimate.tcl    ECO trim estimate against leaves timed again
 # ============================================================================
-#
-# Runs on the tree database with placement parasitics. For the first
-# TRIM_LEAVES leaves (by name) with two or more balancing delay cells, the
-# ECO's trim_moved_leaves (flow/eco.tcl, taken from its text, so that the
-# procedure under test is the stage's own) is told that the first delay cell
-# moved and that each leaf was 0.1 ns earlier before, with the tree's
-# earliest sink at 0, so that it takes out the delay cell next to each leaf
-# and reports its estimate of the leaf's earliest sink. The leaves are then
-# timed again, and each line gives the estimate, the timed arrival and their
-# difference (timed less estimate: a negative figure is a leaf earlier than
-# estimated). The last line gives the extremes, which the trim margin of
-# the ECO must cover. A measurement, not a check: nothing here passes or
-# fails but a run that cannot take the cells out.
 
 source flow/settings.tcl
 source flow/procedures.tcl
@@ -38,11 +24,11 @@ proc eco_report {line} {
         dict set estimates $leaf [list $stage $estimate]
     }
 }
+# The ECO's own procedure, taken from its text
 set channel [open flow/eco.tcl]
 set text [read $channel]
 close $channel
-# Two expressions, since in one the greedy number would make the procedure's
-# body greedy too
+# Two expressions, since in one the greedy number makes the body greedy too
 if {![regexp -line {^set trim_margin [0-9.]+$} $text margin] ||
     ![regexp {\nproc trim_moved_leaves .*?\n\}\n} $text body]} {
     error "trim_estimate: no trim_margin or trim_moved_leaves in flow/eco.tcl"
@@ -50,6 +36,11 @@ if {![regexp -line {^set trim_margin [0-9.]+$} $text margin] ||
 eval $margin
 eval $body
 
+# Leaves with two or more delay cells, each told that its first one moved
+# and that it was 0.1 ns earlier before, with each tree's earliest sink at 0,
+# so that the procedure takes out the cell next to every leaf. A negative
+# difference is a leaf earlier than estimated, which the trim margin must
+# cover.
 set chains {}
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
     set name [$inst getName]
@@ -76,7 +67,7 @@ set before [dict create]
 dict for {leaf times} $now {
     dict set before $leaf [lmap time $times {expr {$time - 0.1}}]
 }
-set trimmed [trim_moved_leaves estimate $chains $before 0]
+set trimmed [trim_moved_leaves estimate $chains $before {core_clk 0 spi_rx_clk 0}]
 if {[llength $trimmed] != $count} {
     error "trim_estimate: [llength $trimmed] of $count leaves lost their delay cell"
 }
