@@ -904,9 +904,9 @@ table.
 ==== ======== ================================================ ============================================== ===================================
 ID   Severity Failing case                                     Fix                                            Covered by
 ==== ======== ================================================ ============================================== ===================================
-B9   high     Found in run R15's ECO: the moves of four delay  A leaf loses the delay cell next to it only    not yet shown: run R16's ECO is
-              cells made their leaves earlier, and taking out  where the move made it later and its earliest  the first to run it
-              the cell next to each leaf put them 0.45 to 0.48 sink, less that cell's stage and 20 ps, stays
+B9   high     Found in run R15's ECO: the moves of four delay  A leaf loses the delay cell next to it only    run R16's ECO, round 1: the six
+              cells made their leaves earlier, and taking out  where the move made it later and its earliest  leaves kept their cells, spread
+              the cell next to each leaf put them 0.45 to 0.48 sink, less that cell's stage and 20 ps, stays  0.470 to 0.434 ns
               ns earlier still (ungated_leaf_8, 3.541 to 3.068 no earlier than before the round
               ns), so the spread of the latest arrivals grew
               from 0.470 to 0.471 ns and the round's guard

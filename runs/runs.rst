@@ -93,6 +93,7 @@ R13   a54bfe3   global route  -0.776 ns    -20.8 ns     +0.036 ns   0          (
 R14   09db44d   ECO, round 1  -6.769 ns    -26.135 ns   +0.052 ns   -          0       -            -            R14 record
 V1    1b6cb3f   global route  -0.786 ns    (stopped)    +0.051 ns   0          (none)  -            -            R15 record
 R15   5abdf36   ECO, round 1  -0.226 ns    -1.748 ns    +0.004 ns   0          0       -            -            R15 record
+R16   4938fc2   sign-off      +0.071 ns    0.000 ns     +0.050 ns   0          0       -            -            R16 record
 ===== ========= ============= ============ ============ =========== ========== ======= ============ ============ ========================
 
 The cell area counts standard cells without taps and fill, and the design
@@ -235,4 +236,7 @@ SIGNOFF_FLAGS=--record NUM_THREADS=12`` from a clean clone of 5abdf36,
 whose stages up to the global route ran by ``make grt NUM_THREADS=7`` in
 the same clone. Its figures are those of the ECO stage's first extraction
 (hold at ff), and its ECO stopped on the stage's own guard in round 1
-(runs/r15_closing.rst).
+(runs/r15_closing.rst). R16 is ``make signoff SIGNOFF_FLAGS=--record NUM_THREADS=12``
+from a clean clone of c951967, brought to 4938fc2 before its route, whose
+ECO ran through and whose sign-off failed on one antenna violation
+(runs/r16_closing.rst).

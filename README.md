@@ -34,19 +34,17 @@ a sender at a SATISFIED_LEVEL of 0 or 1. The views, figures, pin order,
 picture and runs/signoff.csv given here are R12's and do not carry the new
 status rule.
 
-Run R15, `make signoff SIGNOFF_FLAGS=--record NUM_THREADS=12` from a clean
-clone of 5abdf36 (runs/r15_closing.rst), is the furthest layout of this
-RTL. Its global-route stage ended with setup +0.224 ns at ss after repair
-and -0.025 ns after the antennas, and with the latest core_clk sink at
-3.464 ns and a spread of 0.257 ns on the stage's estimate (R12: +0.158 ns,
-3.505 and 0.287 ns). Its detailed route ended with no violation and one
-antenna violation left to the ECO. Extracted before the ECO, it read setup
--0.226 ns at ss, hold +0.004 ns at ff, ten slew misses and core_clk at
-3.541 ns with a spread of 0.470 ns (R12: 3.642 and 0.567 ns). The ECO's
-first clock repair moved the latest sink to 3.505 ns and the spread to
-0.471 ns on its estimate, and the stage's guard, which fails a round that
-makes the tree later or wider to the picosecond, stopped the stage there.
-R15 has no ECO end, sign-off or verdict.
+Run R16, `make signoff SIGNOFF_FLAGS=--record NUM_THREADS=12` from a clean
+clone of c951967 with its ECO and later stages at 4938fc2
+(runs/r16_closing.rst), is the furthest layout of this RTL. Its ECO ran
+through: the clock repair now takes a delay cell out only where a move made
+the leaf later, and it took the latest core_clk sink at ss from 3.541 to
+3.505 ns and the spread from 0.470 to 0.434 ns. Its sign-off verdict is
+SIGNOFF FAIL with 28 checks passed and antenna failed on one net,
+u_lookup.ram1_data[22] (met1 side-area ratio 469.59 against 400), with
+setup +0.071 ns at ss and hold +0.050 ns at ff. The own check-clocks fails
+on the core_clk insertion alone, 3.505 ns at ss against 3.5 ns, so `make
+signoff` exits with 2.
 
 Release 1.3's closing run R12 is `make signoff SIGNOFF_FLAGS=--record
 NUM_THREADS=12` from a clean clone of 17fde55, with its ECO and sign-off at
@@ -119,6 +117,8 @@ power 155.4 mW (R11: 147.6 mW).
 | ECO: the stage reports the core_clk tree at ss on each extraction against the one before, and fails when its final extraction is later or wider than the one before its first round, or over 0.6 ns of spread; `make eco-clock-check-fails` (a CI step) shows it failing on R11's ECO | 420dd43 | on R11's ECO, 3.766 and 0.638 ns before and 3.928 and 0.800 ns at the end (the stage's own extraction of R11's final database, run F3): fails on all three counts (runs/f3_eco_clock_check.txt) |
 | Status patch of a routed layout: the route stage copied the stat_core flops' new fan-in cones from the synthesis into a layout routed before a54bfe3, removed the old logic and routed the change (run R14); out of the build since c6b06d7, its scripts kept in eco/status_patch | d01f3b6 to 09db44d, c6b06d7 | R14: 283 cells copied, 257 cells and 4 diodes removed (runs/r14_status_patch.rst) |
 | The status logic's eligible term comes from the registered fill and packet counts (fill >= 2 or packets != 0), asserted equal to the eligible flag at every core_clk edge, so that the flags drive only the scheduler | 5abdf36 | bench 18 of 18, coverage and mutants pass; the assertion fails the bench with the term mutated to fill >= 2; global route of R15 at setup +0.224 ns at ss after repair, against -0.786 ns for a54bfe3's RTL (R13, and V1 at 7 threads) |
+| test=errors: after each DIP-4 error, corrupted address, loss of sync and bad code before a last burst, every packet that must leave has left egress within 1,000 core_clk cycles with egr_ready high | 4f9c206 | with the decoder's close-all record taken out (rtl/spi4rx_decoder.sv, `kind = LANE_CLOSE_ALL;` removed), which passed every bench item before, the bench fails (port 0 has 4 packets left); on the RTL 18 of 18 pass, coverage 99.87% and 98.1%, mutants 28 of 30 |
+| ECO: a leaf whose delay cell moved loses the delay cell next to it only where the move made it later, and where its earliest sink, less that cell's stage and 20 ps, stays no earlier than its clock's earliest sink before the round; the cell stays where it moved or drives a split (design review rows B9 to B12) | 9b846a8, 4938fc2 | R16's ECO: all six leaves kept their cells, latest sink 3.541 to 3.505 ns and spread 0.470 to 0.434 ns at ss; `make trim-estimate`: 40 leaves 4 to 13 ps earlier than estimated (runs/r16_trim_estimate.txt) |
 
 No ECO patch or metal change stands in the build. The status patch's
 scripts (eco/status_patch) run at commit 09db44d, from flow/.
@@ -156,50 +156,34 @@ twice. On another processor or at another thread count the router was not
 tried, and the route may part after the global route, as R6's rebuild and
 R9 did.
 
-The RTL of this commit is not R12's, so a rebuild of it follows R15,
+The RTL of this commit is not R12's, so a rebuild of it follows R16,
 not R12, and sign-off's record check, which compares with R12's
 figures in runs/signoff.csv, fails until the run is recorded anew
 (`SIGNOFF_FLAGS=--record`). R12's layout is rebuilt from a clean clone of
 17fde55, with its ECO and sign-off at 36cd1ec (runs/r12_closing.rst).
 
-R15 ran its stages up to the global route at 7 threads and its route at
-12. Beside it, V1 (the RTL of a54bfe3, 7 threads) gave R13's global-route
-figures (12 threads) to the digit, so those stages did not depend on the
-thread count there. The flow of this commit differs from R15's (5abdf36)
-only in the Makefile's route rule, which lost the PATCH_FROM branch, and
-in comments.
+R16, on a new machine, gave R15's global-route figures to the digit
+(R15 ran those stages at 7 threads, R16 at 12), and its route ended as
+R15's did, with no violation and one antenna violation. R16's ECO and later
+stages ran at 4938fc2, whose flow differs from this commit's only in
+documents.
 
 ## What is open
 
-- Release 1.4: no layout of this RTL has passed sign-off. R15's ECO
-  stopped on its own guard in round 1: the clock repair moved the latest
-  core_clk sink from 3.541 to 3.505 ns at ss, but the spread went from
-  0.470 to 0.471 ns, on the round's estimate. A diagnostic start of the
-  same round, with the earliest and latest leaves reported (not
-  committed), showed why: of the leaves whose far delay cells moved and whose
-  delay cell ahead was taken out, ungated_leaf_8, 22 and 25 went from 3.517
-  to 3.541 ns to 3.034 to 3.075 ns, ungated_leaf_7 and 10 read 3.050 and
-  3.053 ns, and ungated_leaf_22 at 3.034 ns became the earliest sink, 0.037 ns before the earliest one of the route
-  (cg_egress_leaf_45, 3.071 ns). The repair takes out each such leaf's
-  delay cell on the assumption, stated in flow/eco.tcl, that the moved
-  cell's new run leaves the leaf no earlier, and does not time the leaf;
-  here the leaves came out up to 0.48 ns earlier. A second diagnostic
-  start with the delay cells left in (not committed) read the latest sink
-  at 3.505 ns and the spread at 0.434 ns after the clock repair, so the
-  guard held; it was stopped in its repair, unrouted. R12's ECO had needed
-  the delay cells out (without it its tree came out later), so a repair
-  that times each leaf before it takes a delay cell out is needed; it was
-  not written or tried. The hand-off views, pin order, picture and
-  runs/signoff.csv are still R12's, of the RTL before a54bfe3.
-- core_clk insertion at ss: 3.537 ns in R12 against the 3.5 ns target,
-  listed in signoff/pending, and 0.143 ns earlier than release 1.1's listed
-  3.680 ns. The insertion is a listed miss after five attempts (R2's tree;
+- Release 1.4: no layout of this RTL has passed sign-off. R16's
+  sign-off fails on one antenna violation, u_lookup.ram1_data[22] (an SRAM
+  read net into a scan input), met1 side-area ratio 469.59 against 400. The
+  route left it, and the ECO's antenna repairs added diodes without
+  clearing it; why was not read. The hand-off views, pin order, picture
+  and runs/signoff.csv are still R12's, of the RTL before a54bfe3.
+- core_clk insertion at ss: 3.505 ns in R16 (3.537 ns in R12) against
+  the 3.5 ns target, listed in signoff/pending, and 0.175 ns earlier than
+  release 1.1's listed 3.680 ns. The insertion is a listed miss after five attempts (R2's tree;
   the root share of runs X1 to X8; balancing on the fitted global-route
   estimate; a rule of double spacing that overflowed global routing; light
   stages below each gate, runs L1 to L7, G1 and G2); the sdlclkp_4 gate and
-  cg_fifo's far sinks, about 1,100 um away, set the floor. The skew, 0.496
-  ns, is met with 0.104 ns to spare; before the ECO it read 0.567 ns, with
-  0.033 ns to spare.
+  cg_fifo's far sinks, about 1,100 um away, set the floor. In R16 the skew,
+  0.434 ns, is met with 0.166 ns to spare (R12: 0.496 ns).
 - The ECO's clock repair leaves a slew miss on a net that a clock gate or a
   buf_16 drives, where the split in series used to repair it, and a split in
   parallel gains little where every load lies far from the driver (design
@@ -288,6 +272,7 @@ sky130_fd_sc_hd and sky130_sram_macros is read from `$PDK_ROOT`.
 | `make checks` | the project's own checks: clock targets, clock slew, utilization, scan shift, four-state |
 | `make signoff` | the layout to GDS, the whole `signoff run`, then the own checks on the final database; fails when any fails; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make early`, `make check-floorplan`, `make check-clocks`, `make check-clock-slew`, `make check-utilization` | checks of the placed database and of the clock tree; each own check has a `-fails` target that shows it failing on a bad input |
+| `make trim-estimate` | the ECO's estimate of a leaf without the delay cell next to it, against the leaf timed again, on 40 leaves of the tree database (a measurement for the ECO's trim margin, runs/r16_trim_estimate.txt) |
 | `make eco-clock-check-fails` | the ECO stage's core_clk check on R11's ECO (runs/r11_eco_extractions.txt), which it must fail |
 | `make four-state`, `make scan-shift` | the four-state reset check of the RTL and the scan shift simulation of the netlist |
 | `make picture`, `make picture-routed` | the layout picture of the placed design, coloured by unit, and of the final GDS |
